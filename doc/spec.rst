@@ -1,0 +1,1112 @@
+===========================
+Muscovite-RTU specification
+===========================
+
+Muscovite-RTU walks an 8-wide bounding volume hierarchy (BVH) for the
+ray-tracing core of one streaming multiprocessor (SM). It holds up to 512
+rays. Rays that wait on the same node are gathered into a packet of up to
+eight, the node is read once from a 32 KB node cache, and eight tiles test
+their rays against the node's eight child boxes in two cycles. With full
+packets that is four ray-node tests per cycle at 1.125 GHz.
+
+The block is an ASAP7 hard macro with two levels. The tile (``rtu_tile``)
+is hardened once and placed eight times. The top (``rtu_top``) holds the
+gatherer, the node cache, the per-lane stack logic, the ports and the
+control slave. Lane *i* is tile *i* together with its share of the top. A
+packet carries at most one ray per lane, so the ray slot
+``{lane[2:0], entry[5:0]}`` names a ray everywhere in the unit and at its
+ports.
+
+Everything seen at the ports and registers (field layouts, handshakes,
+register map, resets, port timing and the outcome of colliding requests) is
+given in the interface specification. This document describes how the unit
+works inside and derives its main sizes and margins.
+
+
+How a ray moves through the unit
+================================
+
+The SM dispatches a ray with its origin, inverse direction, t_max, root node
+index and slot. The lane named by the slot writes origin, inverse direction
+and t_max into its tile's ray table and writes the root onto the ray's stack
+as a stack entry with one child. The ray then waits to resume.
+
+A resume pops the stack. The popped child is the root, an inner node, so
+the ray is pushed into its lane's ready queue with the node index. The
+gatherer picks the oldest queued ray as leader and adds, from every other
+lane, one queued ray that names the same node. The packet reads its node
+from the node cache in two steps and the node leaves the top as two 512-bit
+beats, together with one enable per lane. Every tile whose lane is enabled
+tests its ray against children 0 to 3 from beat 0 and children 4 to 7 from
+beat 1, orders the hits by the ray's octant and returns a 64-bit frame.
+
+The lane logic at the top takes the frame's first child at once. An inner
+child goes back to the ready queue, and the rest of the frame (up to seven
+children) is pushed as one stack entry. A leaf goes out on the leaf port to
+the intersection unit, and the ray waits for a t_max update. The update
+either shortens t_max, after which the ray resumes and pops its next child,
+or ends the ray. A frame with no hits pops the stack, and a ray whose stack
+is empty is finished. Every ray ends with one done report on the done port.
+
+For example, take a ray whose root has hits on children 5, 2 and 6 (in its
+octant's order). Child 5 is an inner node and goes to the queue, and the
+entry {2, 6} is pushed. The node of child 5 has one hit, a leaf, which goes
+to the leaf port. The update shortens t_max and the ray resumes. The pop
+takes child 2 and leaves {6} on the stack, and so on until the stack is
+empty.
+
+Two special cases end a ray early. A frame with more than one hit, arriving
+while the ray's stack already holds four entries, ends the ray with the
+overflow status, and the SM traces that ray by other means. A t_max update
+with its end flag set ends the ray with the ended status. A dispatch into a
+slot that is not idle and a t_max update for a ray that is not waiting for
+one are dropped and counted.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Module
+     - Level
+     - Job
+   * - ``rtu_tile``
+     - tile
+     - Ray table of its lane (64 rays), translation into the node frame,
+       CHILD_TESTERS child testers, compaction by octant, frame output.
+   * - ``rtu_packet_unit``
+     - top
+     - Ready queues, gatherer, issue pipeline, node cache with its tags,
+       valid bits and miss entries, L1 request and fill, beat registers,
+       the stall register, the leaf mask return pipeline.
+   * - ``rtu_lane_unit``
+     - top
+     - Per-ray state, stacks, frame processing, ray write channel,
+       dispatch, t_max, leaf and done ports with their buffers, the stall
+       request.
+   * - ``rtu_control``
+     - top
+     - AHB-Lite slave on ``hclk``, registers, counters, clock-domain
+       crossings, reset synchronizers.
+   * - ``rtu_top``
+     - top
+     - Instantiates the units above and the eight tiles, and connects
+       scan.
+
+The shared constants (package ``rtu_pkg``) are CHILD_TESTERS = 4,
+PACKET_PERIOD = 2 steps, MISS_ENTRIES = 4, QUEUE_PLACES = 20,
+STACK_FRAMES = 4, BEAT_LEAD = 2, TILE_LATENCY = 10, ROW_WRITE_CYCLES = 3,
+TMAX_WRITE_CYCLES = 6 and STEP_BOUND = 18. PACKET_PERIOD is
+ceil(8 / CHILD_TESTERS). CHILD_TESTERS is confirmed at the first synthesis
+(see Cell count and outline below).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 12 44
+
+   * - Memory
+     - Macro
+     - Count
+     - Where
+     - Use
+   * - Node cache
+     - fakeram7_256x256
+     - 4
+     - top
+     - macro *q* holds word *q* (node bits 256q+255 to 256q) of 256
+       nodes, direct mapped on index[7:0]
+   * - Ray table
+     - fakeram7_64x256
+     - 8
+     - one per tile
+     - origin, inverse direction and t_max of the lane's 64 rays
+   * - Ray stack
+     - fakeregfile_128x64
+     - 16
+     - two per lane, top
+     - four entries per ray
+
+Every macro sits behind a wrapper (``rtu_sram_node``, ``rtu_sram_ray``,
+``rtu_regfile_stack``). The project models each macro itself with the LEF's
+pins and a plain overwrite on write, because the kit's models either are
+stubs, have other ports, or OR new data into the old contents.
+
+
+Top to tile connection
+======================
+
+All tile pins sit on the edge that faces the band (about 690 pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Pins
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``rst_n`` is a registered copy of the synchronized compute reset
+   * - ``stall``
+     - in
+     - 1
+     - the stall register itself, used for enables and clock gates
+   * - ``pkt_read``, ``pkt_entry``
+     - in
+     - 1, 6
+     - the packet's ray entry for this lane, presented in the read step
+   * - ``beat_valid``, ``beat_second``, ``beat_data``
+     - in
+     - 1, 1, 512
+     - the node beats and this lane's enable
+   * - ``rw_valid``, ``rw_entry``, ``rw_word``, ``rw_tmax``, ``rw_data``
+     - in
+     - 1, 6, 2, 1, 64
+     - ray write channel
+   * - ``frame_valid``, ``frame_entry``, ``frame_data``
+     - out
+     - 1, 6, 64
+     - the packet's frame for this lane
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan chains
+
+``pkt_read`` is presented in step *s* for every lane of the packet, also
+for lanes that a miss disables later. Beat 0 is presented in step *s*\ +2
+with ``beat_second`` low and beat 1 in step *s*\ +3 with ``beat_second``
+high. ``beat_valid`` is the lane's enable, the same in both beats and 0 in
+all lanes when the packet misses. A tile presents a frame only for an enabled
+lane, exactly one per packet, in step *b*\ +TILE_LATENCY where *b* is the
+step of beat 0. The top samples it at the end of that step.
+
+The packet unit may drive one beat register per tile or one per tile pair.
+The choice is made in the packet unit's RTL.
+
+
+Steps and the stall
+===================
+
+One stall register at the top (``stall``) drives every tile's pipeline
+enables and clock gates in the same cycle. There is no repeater flop on the
+way. A *step* is a cycle in which ``stall`` is 0.
+
+Every pipeline register of the packet path loads only at the end of a step.
+These are the top's issue, node read and beat registers, every tile
+pipeline register and the top's frame capture. A value that one unit
+presents to another on the packet path is a register output that changes
+only at the end of a step, and the receiver samples it only at the end of a
+step, so each value is taken once however long the stall lasts.
+
+SRAM reads on the packet path are issued only in steps. The read data is
+captured in a register on the edge after it appears, whatever the stall,
+and the consumer uses the macro output in the cycle right after the read
+and the captured copy after that. A read thus behaves as an ordinary
+one-step stage. This matters because a later write, read or idle cycle may
+change the macro's output, for example by a t_max write or a fill write
+during a stall (review finding R5).
+
+Outside the stall are the ray write channel and the ray table's write port,
+node cache fills, the lane logic after the frame capture, and every port.
+The ray write channel has its own enable and clock gate in each tile.
+
+The stall request is a register in the lane unit, and the stall register
+follows it by one cycle. A buffer that passes its high-water mark in cycle
+*c* therefore stops the packet path from cycle *c*\ +2.
+
+
+Pipeline
+========
+
+The table follows one packet with the stall low throughout. Cycle 0 is the
+packet's first node cache read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Top
+     - Tile
+   * - before 0
+     - gather and issue
+     -
+   * - 0
+     - read of words 0 and 1, ``pkt_read`` presented
+     - samples ``pkt_entry``
+   * - 1
+     - read of words 2 and 3, tag and valid check on words 0 and 1
+     - ray table read
+   * - 2
+     - beat 0 presented with the lane enables
+     - ray row and beat 0 meet
+   * - 3
+     - beat 1 presented
+     - translation and scaling begin
+   * - 3 to 11
+     -
+     - child tests on beat 0 then beat 1, compaction
+   * - 12
+     - frames and the leaf mask (``ret_valid``, ``ret_leaf_mask``)
+       captured
+     - frame presented
+   * - 13 to 17
+     - lane logic: overflow decision, first child, stack write
+     -
+
+From a packet's first node cache read to the last of its frames written in
+the stacks, at most STEP_BOUND = 18 cycles pass when the stall stays low
+and no fill conflicts. A stall adds only its stalled cycles. This bound,
+with 512 rays in flight, hides the loop. The RTL carries an assertion of
+the bound.
+
+The first 13 cycles are fixed by BEAT_LEAD and TILE_LATENCY. That leaves at
+most five cycles for the lane logic. The split of the tile's ten steps and
+the lane logic's final depth are set in their RTL. Should TILE_LATENCY
+change, the lane logic gets 18 − 3 − TILE_LATENCY cycles.
+
+
+Child test arithmetic
+=====================
+
+The tile decides, for each child, whether the ray's segment [0, t_max] may
+meet the child's box. It must never miss a true hit, and it may report a
+false hit, which the intersection unit rejects at the leaf. A *true hit* is
+a child whose box, decoded exactly, meets the ray's segment computed in
+exact real arithmetic from the inputs as read (denormals as zero). The
+definition below is bit exact, so the reference model and the tile must
+give the same hit mask. The tile may use any structure that gives the same
+result.
+
+Inputs
+------
+
+For each axis *a* in {x, y, z} the inputs are the ray origin o_a, the
+ray's inverse direction inv_a and t_max (from the ray table), and the node
+origin p_a, the scale exponent byte e_a and, for each child, the box bytes
+q_lo and q_hi (from the node). Every FP32 input that is denormal is read as
+a zero of the same sign.
+
+Definition
+----------
+
+1. Translation. o'_a = RNE(o_a − p_a), the IEEE FP32 subtraction with
+   rounding to nearest even. A denormal result is flushed to zero with its
+   sign kept.
+
+2. Widening. If \|o'_a\| ≥ 2^-100, then L_a is the next FP32 value below
+   o'_a and H_a the next FP32 value above it (one ulp each way, as IEEE
+   nextDown and nextUp, so stepping across a power of two toward zero uses
+   the smaller ulp below it). Otherwise L_a = −2^-100 and H_a = +2^-100.
+
+3. Scaling into the node frame. Lq_a = L_a · 2^(127−e_a),
+   Hq_a = H_a · 2^(127−e_a) and I_a = inv_a · 2^(e_a−127). These are exact.
+   The tile carries an exponent of at least 10 bits, so no overflow or
+   underflow can occur. Exponent bytes 0 and 255 are ordinary scales
+   2^-127 and 2^128.
+
+4. Plane distances. With q_lo and q_hi taken as unsigned integers 0 to 255:
+
+   - if the sign bit of inv_a is 0, near_d = RD8(q_lo − Hq_a) and
+     far_d = RU8(q_hi − Lq_a)
+   - if the sign bit of inv_a is 1, near_d = RU8(q_hi − Lq_a) and
+     far_d = RD8(q_lo − Hq_a)
+
+   RD8 and RU8 round an exact real to the nearest value with an 8-bit
+   significand (a leading 1 and seven fraction bits, unbounded exponent),
+   toward −inf and +inf. Zero stays zero.
+
+5. Slab distances. For near_t, let s = sign(near_d) xor sign(inv_a). If s
+   is positive or near_d is 0, near_t = RD8(\|near_d\| · RD8(\|I_a\|)).
+   If s is negative, near_t = −RU8(\|near_d\| · RU8(\|I_a\|)). For far_t,
+   with s = sign(far_d) xor sign(inv_a), a positive sign gives
+   far_t = RU8(\|far_d\| · RU8(\|I_a\|)) and a negative sign gives
+   far_t = −RD8(\|far_d\| · RD8(\|I_a\|)), and far_d = 0 gives 0. The
+   product of two 8-bit significands is exact in 16 bits before it is
+   rounded.
+
+6. Comparison. entry = max(near_t_x, near_t_y, near_t_z, 0) and
+   exit = min(far_t_x, far_t_y, far_t_z, t_max). The child is hit if and
+   only if entry ≤ exit. −0 and +0 compare equal.
+
+Special values
+--------------
+
+An infinite inv_a (an axis-parallel ray) gives t = ±inf with the sign of
+the product. If the plane distance d is 0, near_t = −inf and far_t = +inf
+for that axis. An inv_a of ±0 gives t = 0 for both distances of that axis.
+
+A NaN in the ray's origin, inverse direction or t_max, or in the node
+origin, and an infinite ray origin or node origin, make every child miss.
+There is no true hit to lose in these cases. A negative t_max makes every
+child miss through the comparison. A t_max of +inf is ordinary.
+
+Why it is built this way
+------------------------
+
+The exact slab test computes, per axis, (plane − origin) · inv in the node
+frame and takes the largest entry and the smallest exit. Every step above
+keeps near_t a lower bound of the exact entry distance and far_t an upper
+bound of the exact exit distance, so the computed interval [entry, exit]
+contains the exact one and a true hit is never lost.
+
+Directed rounding does this for steps 4 and 5. The plane distance that
+feeds a near distance is rounded toward the value that makes the product
+smaller, and the one that feeds a far distance toward the value that makes
+it larger. Which way that is depends on the signs, which is why the
+formulas swap for a negative inverse direction and for a negative product.
+
+The translation in step 1 rounds to nearest, so the true translated origin
+may lie half an ulp away from o'_a on either side. The widening in step 2
+restores a bound that contains it. One ulp covers the half-ulp rounding and
+also the flushes of denormal inputs. For any value of at least 2^-100 in
+magnitude the half ulp left over is at least 2^-124, more than the 2^-125
+by which flushing two denormal inputs can move the difference. Below
+2^-100, and for a flushed denormal result, the fixed interval ±2^-100 does
+the same.
+
+Without the widening a true hit near a box plane can be lost (review finding
+S2). Take scale 1 (e = 127 on every axis), node origin (−200, 0, 0), a child
+box of 0 to 200 in x and 0 to 10 in y and z, ray origin (−2^-18, −2^-19, 5),
+inverse direction (1, 1, 1) and t_max = 100. The ray starts inside the
+child's x slab, 2^-18 below the upper x plane, and exactly it enters the box
+at t = 2^-19 and leaves x at t = 2^-18, so the child is a true hit. The
+translation rounds 200 − 2^-18 to 200, since the ulp at 200 is 2^-16.
+Without widening far_t_x = 0 and entry = 2^-19, so the child would miss.
+With widening L_x = 200 − 2^-16 and the results are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 23 23
+
+   * - Axis
+     - near_d
+     - far_d
+     - near_t
+     - far_t
+   * - x
+     - −201
+     - 2^-16
+     - −201
+     - 2^-16
+   * - y
+     - 255 · 2^-27
+     - 10.0625
+     - 255 · 2^-27
+     - 10.0625
+   * - z
+     - −5.03125
+     - 5.03125
+     - −5.03125
+     - 5.03125
+
+Here entry = 255 · 2^-27 and exit = 2^-16, so the child is hit. The
+fp_special run of the testbench contains this case.
+
+Exactness in the reference model
+--------------------------------
+
+The reference model computes steps 2 to 6 with exact wide integers (every
+value is an integer times a power of two within the range of a 10-bit
+exponent), and step 1 as an FP32 subtraction with the flushes above.
+
+
+Compaction by octant
+====================
+
+The ray's octant is k = {sign(inv_z), sign(inv_y), sign(inv_x)} taken as a
+3-bit number from the sign bits, so −0 counts as negative. The node's order
+field for octant k is node bits [704+24k+23 : 704+24k], and position j of
+it (bits [3j+2:3j]) names a child number. The tile walks the positions
+j = 0 to 7 and appends the named child whenever that child is hit. The
+frame holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:0
+     - child base (node bits 151:120)
+   * - 35:32
+     - hit count, 0 to 8
+   * - 59:36
+     - ordered slots, slot j at bits [36+3j+2 : 36+3j], the child number of
+       the j-th hit in the octant's order (unused slots 0)
+   * - 63:60
+     - zero
+
+The BVH builder writes each order field as a permutation of 0 to 7. The
+walk defines the frame for any other field too, so the reference model
+follows it literally. There is no distance sort.
+
+
+Ray states
+==========
+
+Each ray has one state at the top, kept per slot in the lane unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - IDLE
+     - no ray in the slot
+   * - TRAVERSING
+     - the ray is in its lane's ready queue, in the pipeline or in a miss
+       entry
+   * - WAIT_TMAX
+     - a leaf was sent and the ray waits for its t_max update
+   * - WAIT_RESUME
+     - the ray waits to pop its stack
+   * - END_PENDING
+     - the ray has ended and keeps its 2-bit done status until the done
+       buffer has a place
+
+A ray in WAIT_RESUME resumes when its ray table write is complete, the unit
+is not stalled and its lane's ready queue has a free place. A resume is a
+pop. Every ray that ends passes through END_PENDING, and the slot becomes
+IDLE only when its done report is written into the done buffer (review
+finding S1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 32
+
+   * - From
+     - Event
+     - To
+     - Action
+   * - IDLE
+     - dispatch
+     - WAIT_RESUME
+     - row written to the ray table, root written to the stack as an entry
+       with one child (child base = root, slot 0 = child 0, not a leaf)
+   * - WAIT_RESUME
+     - resume, popped child is an inner node
+     - TRAVERSING
+     - push to the lane's ready queue
+   * - WAIT_RESUME
+     - resume, popped child is a leaf
+     - WAIT_TMAX
+     - leaf to the leaf buffer
+   * - WAIT_RESUME
+     - resume, stack empty
+     - END_PENDING
+     - status finished
+   * - TRAVERSING
+     - frame with hit count > 1 while the stack holds STACK_FRAMES entries
+     - END_PENDING
+     - status overflow, nothing to the queue or the leaf buffer
+   * - TRAVERSING
+     - frame with hits, first child an inner node
+     - TRAVERSING
+     - first child to the queue, remaining children pushed as one entry
+   * - TRAVERSING
+     - frame with hits, first child a leaf
+     - WAIT_TMAX
+     - first child to the leaf buffer, remaining children pushed as one
+       entry
+   * - TRAVERSING
+     - frame with no hits
+     - as for a resume
+     - pop
+   * - WAIT_TMAX
+     - t_max update with the end flag
+     - END_PENDING
+     - status ended
+   * - WAIT_TMAX
+     - t_max update without the end flag
+     - WAIT_RESUME
+     - new t_max written through the ray write channel
+   * - END_PENDING
+     - done buffer has a place
+     - IDLE
+     - done report written to the done buffer
+   * - any but IDLE
+     - dispatch
+     - unchanged
+     - dropped and counted (DROP_DISP)
+   * - any but WAIT_TMAX
+     - t_max update
+     - unchanged
+     - dropped and counted (DROP_TMAX)
+
+Overflow is decided before the first child is taken, so an overflowing
+frame sends nothing but the done (review finding R3). A frame with one hit
+and a full stack is not an overflow, because nothing is pushed. The leaf
+flag of a child is bit *c* of the packet's leaf mask (node bits 159:152),
+which returns with the frames as ``ret_leaf_mask``. The index of child *c*
+is child base + *c* (a 32-bit sum). A leaf sends this sum, and an inner
+node uses its low 23 bits as the node index.
+
+A ray's order of leaves and its done status depend only on its inputs, the
+BVH and the t_max updates it receives. They do not depend on packet
+formation, misses, stalls or other rays, because the ray's child tests run
+only in TRAVERSING and its t_max changes only in WAIT_TMAX. The testbench
+relies on this.
+
+
+Ray stack
+=========
+
+A stack entry holds a child base, a count of one to seven children, and up
+to seven 3-bit child numbers with their leaf flags, in the octant's order.
+It fits the 64-bit row of a stack macro. A ray has at most STACK_FRAMES = 4
+entries. Each lane has two fakeregfile_128x64 macros, and entry *k*
+(0 to 3) of ray entry *r* lives in macro k[0] at row {r, k[1]}. The stack
+depth of every ray is kept in flops.
+
+A pop takes the first remaining child of the top entry. The entry shrinks,
+and it is removed when it becomes empty. A pop from an empty stack ends the
+ray. The packing of an entry into 64 bits and the order of the macro's read
+and write ports among pushes, pops and dispatches are set in the lane
+unit's RTL.
+
+
+Ray table and the ray write channel
+===================================
+
+A ray table row holds origin [95:0], inverse direction [191:96] and t_max
+[223:192]. Bits [255:224] are written as presented (the dispatch's root and
+slot) and never read. The table is single-port and has no write mask.
+
+The lane unit writes through the ray write channel. A dispatch sends words
+0, 1, 2 and 3 in order, each for one cycle with ``rw_valid`` = 1 and
+``rw_tmax`` = 0, not necessarily in consecutive cycles and with nothing else
+for that lane in between. Word *w* carries ``disp_data[64w+63:64w]``. The
+tile writes the 256-bit row within ROW_WRITE_CYCLES cycles of word 3 being
+presented. A t_max update is one cycle with ``rw_valid`` = 1, ``rw_tmax`` =
+1 and the new t_max in ``rw_data[31:0]``. The tile reads the row, replaces
+bits [223:192] and writes it back, complete within TMAX_WRITE_CYCLES cycles.
+
+Packet reads have priority at the ray table's port. The top never issues
+packet reads in consecutive cycles, so a waiting write waits one cycle at
+most. The lane unit starts the next transfer on a lane only after the
+previous one is complete, and resumes a ray only after its write is
+complete, so every child test after a resume sees the new t_max.
+
+
+Node cache
+==========
+
+The node cache is direct mapped on index[7:0]. Macro *q* holds word *q* of
+every cached node. The tag (index[22:8]) is kept in word 0 at bits 174:160,
+with zeros above in the reserved field, and 256 valid bits are flops.
+
+Reads and hits
+--------------
+
+A packet reads words 0 and 1 in its read step and words 2 and 3 in the next
+step, so at full rate each macro is free every other cycle for fill writes.
+The packet hits only if the tag matches and the valid bit is set at both
+reads. A hit packet is broadcast and counted.
+
+Misses and replay
+-----------------
+
+On a miss the packet's lane enables are cleared in its beats, its rays wait
+in a miss entry, and an L1 request for the node goes out. The packet is
+replayed after the fill, and replays go ahead of new packets. A new packet
+issues only when a miss entry is free. A replay keeps its own miss entry
+until it reads its node, so it never waits for a free one.
+
+A set has at most one fill outstanding (review finding S4). A fill is
+outstanding from its L1 request until the packet that caused it has read
+its node. A later miss on a set with a fill outstanding waits in its miss
+entry without an L1 request until then. Without this rule, eight nodes that
+share a set could evict each other forever before any replay reads them.
+Two misses on the same node are handled the same way, and the second one
+may request the node again.
+
+Fills
+-----
+
+The L1 returns the four words of a node in request order. Word *w* is
+written to macro *w* in a free cycle of that macro. The valid bit is cleared
+when word 0 is written and set when word 3 is written, and the tag is
+written with word 0. A fill never writes a set between a packet's two read
+steps of that set. The fill path is outside the stall. Because the L1 has
+no tag on its responses, ``rst_n`` must also clear its return path (review
+finding R7, and the interface specification's section on resets).
+
+Invalidate
+----------
+
+An invalidate waits until no fill is outstanding and no L1 request is in
+flight, then clears every valid bit in one cycle. New L1 requests wait
+while it is pending.
+
+
+Gatherer
+========
+
+Each lane has a ready queue of QUEUE_PLACES = 20 places, each holding an
+entry and a node index. The leader is the oldest queued ray. The packet
+takes from every other lane one queued ray that names the leader's node,
+wherever it stands in that lane's queue. A partial packet may wait up to 8
+cycles for more rays while fuller packets issue, which covers the
+one-ray-per-cycle spread of the dispatch, leaf and t_max ports (review
+finding R1). At most one packet issues every PACKET_PERIOD steps, and none
+while stalled.
+
+The exact policy (which packet issues when several are ready, and when a
+partial packet stops waiting) is set in the packet unit's RTL and will be
+stated here from it.
+
+A push into a ready queue is always accepted. The lane unit guarantees that
+its rays in TRAVERSING (queued, in the pipeline or in miss entries) never
+exceed QUEUE_PLACES, so a returning frame never waits for a place.
+
+
+Flow control and deadlock freedom
+=================================
+
+The stall register rises when the leaf buffer or a lane's frame buffer
+passes its high-water mark. Each buffer absorbs every entry that is already
+past the tiles' enables when the stall rises. The unit is free of deadlock
+because of these rules:
+
+- A lane's ready queue holds a place for each of its rays in TRAVERSING, so
+  a returning frame never waits on the queue.
+- Dispatches and updates are taken into per-ray state, so ``disp_ready``
+  and ``tmax_ready`` never wait on the leaf or done ports, the queues or
+  the stall (interface specification, section Handshakes). The
+  intersection unit can therefore always return the t_max update that
+  frees it to take the next leaf (review finding R4).
+- The ray write channel and the ray table's write port are outside the
+  stall, so an update's write completes while the unit is stalled.
+- A resume waits for a queue place and for the stall to be low, and
+  resumes in flight count in the leaf buffer's headroom like frames past
+  the tiles' enables.
+- While stalled the gatherer issues nothing, and a miss entry keeps its
+  rays until the fill. The fill path is outside the stall.
+- An ending ray waits in END_PENDING until the done buffer has a place. The
+  done buffer therefore never overflows and needs no headroom, and a long
+  spell of ``done_ready`` low only keeps those slots busy while the other
+  rays go on (review finding S1).
+
+With these rules every wait ends once the SM takes dones, the intersection
+unit takes leaves after its updates are accepted, and the L1 answers its
+requests.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 28 45
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - compute
+     - ``clk``
+     - 0.888889 ns (1.125 GHz)
+     - everything but the control slave
+   * - fabric
+     - ``hclk``
+     - 2.5 ns (400 MHz)
+     - AHB-Lite slave and its registers
+
+The clocks are asynchronous. Settings cross from ``hclk`` to ``clk``, and
+status and counters back, through four-phase request and acknowledge
+handshakes (level request, level acknowledge) with held data, built from
+the two-flop synchronizer ``rtu_sync``. Both crossings recover by
+themselves when either side is reset alone. Clock gates are ICG cells
+behind ``rtu_clock_gate``, with their test enable on ``scan_en``.
+
+``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each
+is asserted asynchronously and released through ``rtu_reset_sync``, and
+every other flop resets synchronously from the synchronized reset, because
+ASAP7 has no scan flop with an asynchronous reset. The tiles get a
+registered copy of the synchronized compute reset. What each reset does at
+the ports, and its minimum length, are given in the interface
+specification.
+
+There are two modes, func and shift. In shift the tester drives ``clk`` and
+``hclk`` at 10 ns, ``scan_en`` is 1, and every flop but the reset
+synchronizers is on a scan chain. Each chain stays in one clock domain. A
+tile has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), and the top
+has sixteen (``scan_in[15:0]``, ``scan_out[15:0]``), which thread the tile
+chains and the top's own flops. ASAP7's scan flop has only an inverted
+output, so the value inverts at every flop along a chain, and the shift
+test expects that. The assignment of tile chains and top flops to the
+sixteen top chains, and the chain lengths, are set at scan insertion.
+
+
+Floorplan
+=========
+
+The die is 1.3 wide for 1 high. The tiles stand in two rows of four with
+the top's band between them across the full width. Tiles 0 to 3 form the
+north row (orientation N, pins on their south edge) and tiles 4 to 7 the
+south row (orientation FS, pins on their north edge), so every tile's pins
+face the band. Neighbouring tiles in a row are at most 12 um apart, and we
+plan 10 um. The band is the top's own region, not a channel. A ring of
+about 8 um around the die holds the port buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Region
+     - Contents
+     - Reason
+   * - band centre
+     - node cache (four macros, pins facing two logic columns), beat and
+       stall registers, gatherer
+     - equal distance to all eight tiles for the one-cycle broadcast and
+       stall
+   * - band north edge, centre
+     - L1 request registers, fill capture and write registers
+     - the fill has about a third of the cycle from the north pins
+   * - band under each tile pair
+     - lane logic and the two stack macros of lanes *i* and *i*\ +4
+     - short frame return
+   * - band west end
+     - dispatch, done and t_max registers and buffers
+     - ray ports on the west edge
+   * - band east end
+     - leaf buffer and output registers
+     - leaf port on the east edge
+   * - band south edge, centre
+     - AHB slave, synchronizers, reset synchronizers, clock entry
+     - AHB, clock, reset and scan pins on the south edge
+
+The L1 port (292 pins) sits on the north edge on M7 at two-track spacing.
+At the M7 pitch of 64 nm that takes 292 × 0.128 um = 37 um, so the pins
+span about 40 um centred on the channel between tiles 1 and 2 and their
+wires run over those tiles on M7 (review finding R12). The south-edge pins
+(130 of them) are spread the same way over tiles 5 and 6 around the channel
+between them. The ray ports (342 pins) are on the west edge and the leaf
+port (66 pins) on the east edge.
+
+Tiles route signals on M2 to M5 and keep their power grid on M1, M2 and
+M5. The top routes signals on M2 to M7, crosses the tiles on M6 and M7, and
+carries its power mesh on M8 and M9, fed from bump points on M9.
+
+
+Clock tree
+==========
+
+The clock enters at the south centre, runs up the channel between tiles 5
+and 6 to the band centre, and spreads along the band as a balanced trunk
+with one tap under each tile pair. Each tap feeds the clock pins of its two
+tiles (at the middle of each tile's band edge) and the band's registers and
+macros there. The top's leaves are balanced to the tiles' internal
+insertion delay, so skew across all tiles and the top stays within 100 ps.
+The beat and stall registers and the tile flops that capture them are
+within 40 ps of each other.
+
+Two groups are clocked early on purpose. The SRAM clock pins are tapped
+about 40 ps early, which covers their 50 ps hold requirement without long
+buffer chains and gives the read paths the same time back. The L1 output
+registers (``l1_req_valid``, ``l1_req_addr``, ``l1_rsp_ready``) are clocked
+from a tap on the trunk as it reaches the band centre, so that their
+insertion delay fits the L1 output budget (review finding S6, derived
+below). The ICGs of the tile pipeline also see the clock before the flops
+they gate, and the stall's budget is shortened by that difference.
+
+
+Sizes and margins
+=================
+
+Ready queue depth
+-----------------
+
+A ray leaves the queue at issue and comes back, if its next child is an
+inner node, after the loop of about 20 cycles (two for gather and issue and
+at most 18 from the read to the stack write). A lane sends at most one ray
+per packet, and packets leave every PACKET_PERIOD = 2 cycles, so a lane has
+up to 10 rays in the loop. The gatherer may hold a partial packet for 8
+cycles, during which four more packet slots pass and four more of the
+lane's rays sit queued waiting to be matched. Two more places keep a choice
+of rays for the leader's node when the queue is otherwise full. That gives
+10 + 4 + 2 = 16 places.
+
+A missed packet keeps one ray per lane in its miss entry until the fill,
+which can take far longer than the loop. With MISS_ENTRIES = 4 entries a
+lane loses up to four places that way, so each queue has 16 + 4 = 20
+places (review finding R8). Correctness does not depend on this figure,
+since the lane unit never lets more than QUEUE_PLACES rays of a lane be in
+TRAVERSING.
+
+Buffers and skid
+----------------
+
+Each buffer whose fill raises the stall is sized by the same method.
+
+1. Count the cycles from the buffer passing its mark to the stall reaching
+   the tiles. The stall request register and the stall register give 2.
+2. Count the packets whose frames are past the tiles' enables and still
+   reach the buffer after that. These are the packets presented in those
+   2 cycles, one at PACKET_PERIOD = 2, plus those in the lane logic after
+   the frame capture, which is outside the stall.
+3. Multiply by the entries one packet can produce. A packet produces one
+   frame per lane (for a frame buffer) and up to eight leaves (for the
+   leaf buffer).
+4. Add the resumes in flight, each of which may produce one leaf.
+5. The skid is that sum with the port taken as blocked, and the high-water
+   mark is the capacity less the skid.
+
+The leaf buffer's capacity is chosen so that one full packet of leaves,
+which the workload produces whenever a group of rays reaches a leaf
+together, does not raise the stall. The done buffer needs no skid because
+dones wait in END_PENDING. The capacities, marks and skids are set in the
+lane unit's RTL and will be listed here from it.
+
+Budgets across the levels
+-------------------------
+
+The beat, the lane enables and the stall leave a top register and must be
+captured in every tile on the next edge. With a period of 888.889 ps the
+budget is shared as follows (review finding R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - Share
+     - ps
+   * - top register to tile pin
+     - 35%
+     - 311.1
+   * - tile pin to capture flop, or to ICG less its earlier clock
+     - 30%
+     - 266.7
+   * - reserve
+     - 35%
+     - 311.1
+   * - of the reserve: setup uncertainty
+     -
+     - 27.0
+   * - of the reserve: skew between these registers, at most
+     -
+     - 40.0
+   * - of the reserve: 5% OCV on the 577.8 ps data path
+     -
+     - 28.9
+   * - of the reserve: left for clock-to-Q and setup
+     -
+     - 215.2
+
+The same 40 ps bound holds for hold at the fast corner (review finding
+R10). With the hold uncertainty of 8 ps, a path then needs at least 48 ps
+plus the capture flop's hold time less the launch flop's clock-to-Q, and
+the shortest beat path to a near tile (about 54 ps at FF) meets this
+without padding inside the tile. The ICG's earlier clock is measured after
+clock tree synthesis, and the stall's path from the tile pin to the ICG
+gets 266.7 ps less that figure.
+
+The L1 fill has 888.9 − 578 = 311 ps from the north pins to its capture
+registers at the band's north edge, which is why those registers sit there.
+
+L1 output budget and insertion delay
+------------------------------------
+
+The L1 samples the unit's outputs 578 ps before the next edge, and 27 ps go
+to uncertainty, so 888.9 − 578 − 27 = 284 ps from the edge at the ``clk``
+pin must hold the insertion delay to the output registers, their
+clock-to-Q, the wire to the north pins and the port buffer (review finding
+S6). Planning figures at SS, to be confirmed at the first placement, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock-to-Q of the output register
+     - 60
+   * - wire with one repeater over about 110 um of M7, band edge to pin
+     - 55
+   * - port buffer
+     - 25
+   * - 5% OCV on these and on the clock path
+     - 14
+   * - margin
+     - 10
+   * - left for insertion delay to the L1 output registers
+     - 120
+
+So the L1 output registers take their clock from the trunk at the band
+centre with an insertion delay of at most 120 ps. Every path into them,
+from registers on the ordinary tree, then loses the difference between the
+two insertion delays. We allow that difference 150 ps, which leaves more
+than 600 ps for the paths into these registers (the request address is
+computed a stage earlier, so these paths are short). The ordinary tree's
+insertion delay is thus at most 270 ps. The trunk from the ``clk`` pin to
+the clock pin of the farthest tile takes about 120 ps, which leaves the
+tile's own insertion delay, from its clock pin to any flop or macro clock
+pin, a maximum of 150 ps at SS. The tile is hardened to that maximum.
+
+The other outputs fit on the ordinary tree. Dispatch, done and t_max have
+888.9 − 400 − 27 = 462 ps and the leaf port 888.9 − 356 − 27 = 506 ps,
+against 270 ps of insertion delay plus about 100 ps of clock-to-Q, short
+wire and port buffer.
+
+IR drop
+-------
+
+The requirement allows 3% static drop per rail. The tile and the top add
+their drops, so the limit is shared as 1% in the tile and 2% in the top.
+The tile's grid is small and ends at M5, while the top's mesh on M8 and M9
+spans the die, which is why the top gets the larger share.
+
+Each SRAM is counted at its stated power: 3 mW per fakeram7_256x256,
+1.5 mW per fakeram7_64x256 and 1 mW per fakeregfile_128x64. The tile's
+analysis counts its ray table and its standard cells. The top's analysis
+counts the four node cache macros (12 mW), the sixteen stack macros
+(16 mW), its own standard cells and each of the eight tiles at the tile's
+full-load power from the tile's own sign-off run (review finding S5).
+Those power figures are set at the first sign-off of each level.
+
+Cells, threshold voltages and power
+-----------------------------------
+
+SLVT cells are at most 28% of all placed cells, LVT otherwise. Each level
+is held to 28% on its own, which keeps the whole macro within it.
+
+Clock skew across all tiles and the top is within 100 ps, and within 40 ps
+on the cross-level paths above.
+
+Standard-cell power while stalled with packets held is at most 15% of full
+load on the sustained workload. During a stall every tile's pipeline and
+the top's packet path are clock-gated, so what remains is leakage, the
+clock tree up to the gates and the lane logic that runs outside the stall.
+The measured figure is set from the first power run.
+
+Cell count and outline
+----------------------
+
+The estimates are 25,000 cells per tile and 16,000 in the top's own logic,
+216,000 placed in all. CHILD_TESTERS is set after the first synthesis to
+bring the placed count nearest 216,000, counting the hold buffers, clock
+tree and repair that placement adds (review finding R2). The throughput
+goal is 90% of the peak for that setting, 3.6 at four testers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - cells per tile
+     - 25,000
+     - from the first synthesis
+   * - cells in the top's own logic
+     - 16,000
+     - from the first synthesis
+   * - placed cells in all
+     - 216,000
+     - from the first placement
+   * - tile outline at 58% utilization
+     - 91 x 101 um
+     - from the first synthesis
+   * - die outline (1.3:1)
+     - 408 x 314 um
+     - fixed at RTL freeze
+
+The first cut takes 25,000 cells of about 0.15 um² each and the ray table
+at 58% utilization for the tile, a band of about 100 um and the 8 um ring.
+The width is four tiles, three channels and the ring, and the height two
+tiles, the band and the ring. The outline is fixed at RTL freeze from the
+first synthesis.
+
+
+Workload and throughput
+=======================
+
+The sustained workload dispatches 512 rays as groups of eight, one ray per
+lane, in which the eight rays follow the same node path through the BVH.
+This coherence is what lets the gatherer form full packets, and the figure
+depends on it. Leaves of a group leave one per cycle and their updates come
+back spread over about eight cycles, which the gatherer's wait of 8 cycles
+covers.
+
+The figure ray_node_tests_per_cycle is the increase of the TESTS counter
+divided by the increase of the CYCLES counter over the steady state, both
+read over the AHB. Each ray in a hit packet is one ray-node test, so a full
+packet every two cycles gives 4.0. The goal is 3.6. The window is at least
+12,000 cycles, so the age of the counter copies (about 40 hclk cycles, or
+112 clk cycles) moves the figure by less than 1%.
+
+
+Verification
+============
+
+The reference model is written from this specification, independently of
+the RTL. It computes the child test with exact wide integers as described
+above and follows each ray through its states, so it predicts for every ray
+its order of leaves and its done status. The testbench drives the ports
+only. It models the SM, the intersection unit (which takes a new leaf only
+after its update for the previous one is accepted) and the L1 (which drops
+responses in flight on ``rst_n``), and checks every leaf, done and counter
+against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it shows
+   * - workload
+     - the sustained workload above, the throughput figure and the
+       activity for power
+   * - packets
+     - rays of one group arriving one per cycle form full packets
+   * - overflow
+     - overflow with a leaf first and with an inner node first, then slot
+       reuse and a stray t_max update
+   * - intersect
+     - ``leaf_ready`` held low for long spells, ``tmax_ready`` stays high
+   * - stall_pulses
+     - a stall in every cycle of a packet while updates and fills go on
+   * - refill
+     - one set refilled with two tags, and eight nodes on one set
+   * - reset_miss
+     - ``rst_n`` in mid-miss and in mid-fill, then a new miss
+   * - cold_cache
+     - the workload from a cold cache, with its miss count
+   * - done_backpressure
+     - ``done_ready`` low for long spells while updates end rays
+   * - fp_special
+     - infinities, NaN, zeros, denormals and the widening case above,
+       checked against the exact arithmetic
+   * - reset_traffic
+     - each reset alone and both together in mid-traffic, at the minimum
+       length, and a transfer in the first cycle after each reset
+   * - one more run, named with the testbench
+     - the AHB-Lite slave, its error response and the fabric reset in each
+       cycle of a crossing
+
+The project's own scripts cover what the sign-off command does not:
+
+- a scan shift simulation through every chain, with the inversion at every
+  flop
+- a short four-state simulation in which no control output is unknown
+  after reset
+- flat timing across both levels at SS and FF for the beat, lane-enable
+  and stall paths, with the 40 ps skew bound
+- the placed cell count against 216,000, the tiles' 58% utilization,
+  channel widths, pin sides, macro orientation, scan chains and routing
+  layers
+- the SLVT share, skew across the levels, the tile's insertion delay, the
+  insertion delay at the L1 output registers, and stalled power
+- the STEP_BOUND assertion in the RTL
