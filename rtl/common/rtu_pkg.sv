@@ -22,7 +22,7 @@ package rtu_pkg;
 
   // Top to tile timing, in steps (cycles with stall low)
   localparam int BEAT_LEAD = 2;
-  localparam int TILE_LATENCY = 10;
+  localparam int TILE_LATENCY = 9 + 2 * ((4 + CHILD_TESTERS - 1) / CHILD_TESTERS);
 
   // Ray write channel completion, in cycles after the last word is presented
   localparam int ROW_WRITE_CYCLES = 3;
