@@ -1,0 +1,166 @@
+// Ready queue of one lane: places stay in arrival order and any one place can leave
+//
+// Places fill from place 0 upward, so place 0 is the lane's oldest ray. A decision compares
+// the leader's node with every place and hands out the first match; when the packet issues,
+// the places above the match move down by one. Instead of a stamp per place we keep one timer
+// per lane that counts the cycles since the queue last went from empty to one ray.
+module rtu_ready_queue
+  import rtu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  push_valid,
+  input  logic [ENTRY_BITS-1:0] push_entry,
+  input  logic [NODE_BITS-1:0]  push_node,
+  input  logic                  decision_step,
+  input  logic [NODE_BITS-1:0]  match_node,
+  input  logic                  remove,
+  output logic                  head_valid,
+  output logic [NODE_BITS-1:0]  head_node,
+  output logic [4:0]            head_age,
+  output logic                  match_any,
+  output logic [ENTRY_BITS-1:0] match_entry,
+  output logic                  full
+);
+
+  localparam int PLACES = QUEUE_PLACES;
+
+  logic                  queue_clk;
+  logic                  clock_enable;
+  logic [PLACES-1:0]     valid_q;
+  logic [ENTRY_BITS-1:0] entry_q [PLACES];
+  logic [NODE_BITS-1:0]  node_q [PLACES];
+
+  // Queue clock
+  // The places change only on a push or on a decision step.
+  assign clock_enable = !rst_n || push_valid || decision_step;
+
+  rtu_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  // Compare with the leader's node
+  // The bit differences are kept so that each compare maps to one gate per bit on the flop
+  // output; without them synthesis builds both polarities of every stored node bit.
+  (* keep *) logic [NODE_BITS-1:0] differ [PLACES];
+  logic [PLACES-1:0] match;
+  logic [PLACES-1:0] match_prefix;
+  logic [PLACES-1:0] earliest_match;
+
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      differ[p] = node_q[p] ^ match_node;
+      match[p] = valid_q[p] && (differ[p] == '0);
+    end
+  end
+
+  // Each prefix is its own OR tree to keep the depth logarithmic
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      match_prefix[p] = |(match & PLACES'((64'd2 << p) - 64'd1));
+    end
+  end
+
+  always_comb begin
+    earliest_match[0] = match[0];
+    for (int p = 1; p < PLACES; p++) begin
+      earliest_match[p] = match[p] && !match_prefix[p-1];
+    end
+  end
+
+  assign match_any = match_prefix[PLACES-1];
+
+  always_comb begin
+    match_entry = '0;
+    for (int p = 0; p < PLACES; p++) begin
+      match_entry = match_entry | (earliest_match[p] ? entry_q[p] : '0);
+    end
+  end
+
+  // Removal and push
+  logic [PLACES-1:0] shift;
+  logic [PLACES-1:0] kept_valid;
+  logic [PLACES-1:0] push_here;
+
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      shift[p] = remove && match_prefix[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLACES - 1; p++) begin
+      kept_valid[p] = shift[p] ? valid_q[p+1] : valid_q[p];
+    end
+    kept_valid[PLACES-1] = shift[PLACES-1] ? 1'b0 : valid_q[PLACES-1];
+  end
+
+  always_comb begin
+    push_here[0] = push_valid && !kept_valid[0];
+    for (int p = 1; p < PLACES; p++) begin
+      push_here[p] = push_valid && !kept_valid[p] && kept_valid[p-1];
+    end
+  end
+
+  // Places
+  always_ff @(posedge queue_clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      for (int p = 0; p < PLACES; p++) begin
+        valid_q[p] <= kept_valid[p] || push_here[p];
+      end
+    end
+  end
+
+  // Next contents of each place when it shifts down
+  logic [ENTRY_BITS-1:0] entry_above [PLACES];
+  logic [NODE_BITS-1:0]  node_above [PLACES];
+
+  always_comb begin
+    for (int p = 0; p < PLACES - 1; p++) begin
+      entry_above[p] = entry_q[p+1];
+      node_above[p] = node_q[p+1];
+    end
+    entry_above[PLACES-1] = entry_q[PLACES-1];
+    node_above[PLACES-1] = node_q[PLACES-1];
+  end
+
+  always_ff @(posedge queue_clk) begin
+    for (int p = 0; p < PLACES; p++) begin
+      if (push_here[p]) begin
+        entry_q[p] <= push_entry;
+        node_q[p] <= push_node;
+      end else if (shift[p]) begin
+        entry_q[p] <= entry_above[p];
+        node_q[p] <= node_above[p];
+      end
+    end
+  end
+
+  // Head timer
+  // A ray that moves up to the head keeps the running count, so a lone ray behind a long
+  // wait is not held for another 8 cycles. The count starts at 1 and stops at 16.
+  logic [4:0] head_timer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_timer <= 5'd1;
+    end else if (push_here[0] || (shift[0] && !valid_q[1])) begin
+      head_timer <= 5'd1;
+    end else if (valid_q[0] && !head_timer[4]) begin
+      head_timer <= head_timer + 5'd1;
+    end
+  end
+
+  // Head
+  assign head_valid = valid_q[0];
+  assign head_node = node_q[0];
+  assign head_age = head_timer;
+  assign full = valid_q[PLACES-1];
+
+endmodule
