@@ -1,0 +1,195 @@
+// Dispatch places: a new dispatch is checked against its slot's state in the cycle after it
+// arrives and is then dropped or claimed. A claimed place offers its root to its lane's frame
+// pipeline and, once the root is taken, its row to the lane's write channel one word at a time.
+// Each place frees itself after its fourth word, so two lanes can receive rows at once.
+module rtu_dispatch_buffer
+  import rtu_pkg::*;
+#(
+  parameter int PLACES = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       cfg_enable,
+
+  input  logic                       disp_valid,
+  output logic                       disp_ready,
+  input  logic [255:0]               disp_data,
+
+  // State check of the slot
+  output logic                       check_valid,
+  output logic [SLOT_BITS-1:0]       check_slot,
+  input  logic                       check_idle,
+
+  // Roots offered to the lanes
+  output logic [LANES-1:0]           root_valid,
+  output logic [LANES-1:0][5:0]      root_entry,
+  output logic [LANES-1:0][22:0]     root_node,
+  input  logic [LANES-1:0]           root_take,
+
+  // Row words offered to the lanes
+  output logic [LANES-1:0]           row_valid,
+  output logic [LANES-1:0][5:0]      row_entry,
+  output logic [LANES-1:0][63:0]     row_word,
+  input  logic [LANES-1:0]           row_take,
+
+  output logic                       drop,
+  output logic                       occupied
+);
+
+  localparam int PLACE_BITS = (PLACES > 1) ? $clog2(PLACES) : 1;
+
+  logic [PLACES-1:0]                 valid;
+  logic [PLACES-1:0]                 claimed;
+  logic [PLACES-1:0]                 root_done;
+  logic [PLACES-1:0]                 sending;
+  logic [PLACES-1:0][1:0]            words_sent;
+  logic [PLACES-1:0][SLOT_BITS-1:0]  slot;
+  logic [PLACES-1:0][255:0]          row;
+
+  // Arrival into the lowest free place
+  logic                  accept;
+  logic [PLACES-1:0]     arrive;
+
+  assign accept = disp_valid && disp_ready;
+
+  always_comb begin
+    arrive = '0;
+    for (int place = PLACES - 1; place >= 0; place--) begin
+      if (!valid[place]) begin
+        arrive = '0;
+        arrive[place] = accept;
+      end
+    end
+  end
+
+  // Check of the place that arrived last cycle
+  logic [PLACES-1:0]     pending;
+  logic [PLACE_BITS-1:0] pending_place;
+
+  assign pending = valid & ~claimed;
+
+  always_comb begin
+    pending_place = '0;
+    for (int place = PLACES - 1; place >= 0; place--) begin
+      if (pending[place]) begin
+        pending_place = PLACE_BITS'(place);
+      end
+    end
+  end
+
+  assign check_valid = |pending;
+  assign check_slot = slot[pending_place];
+  assign drop = check_valid && !check_idle;
+
+  // Roots and row words per lane
+  logic [LANES-1:0][PLACE_BITS-1:0] root_place;
+  logic [LANES-1:0][PLACE_BITS-1:0] row_place;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      root_valid[lane] = 1'b0;
+      root_place[lane] = '0;
+      row_valid[lane] = 1'b0;
+      row_place[lane] = '0;
+      for (int place = PLACES - 1; place >= 0; place--) begin
+        if (valid[place] && claimed[place] && slot[place][8:6] == 3'(lane)) begin
+          if (!root_done[place]) begin
+            root_valid[lane] = 1'b1;
+            root_place[lane] = PLACE_BITS'(place);
+          end else if (!row_valid[lane] || !sending[row_place[lane]]) begin
+            row_valid[lane] = 1'b1;
+            row_place[lane] = PLACE_BITS'(place);
+          end
+        end
+      end
+      root_entry[lane] = slot[root_place[lane]][5:0];
+      root_node[lane] = row[root_place[lane]][246:224];
+      row_entry[lane] = slot[row_place[lane]][5:0];
+      row_word[lane] = row[row_place[lane]][63:0];
+    end
+  end
+
+  // Place updates
+  logic [PLACES-1:0] take_root;
+  logic [PLACES-1:0] take_word;
+  logic [PLACES-1:0] valid_next;
+
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      take_root[place] = root_take[slot[place][8:6]] && root_place[slot[place][8:6]] == PLACE_BITS'(place)
+                         && valid[place] && claimed[place] && !root_done[place];
+      take_word[place] = row_take[slot[place][8:6]] && row_place[slot[place][8:6]] == PLACE_BITS'(place)
+                         && valid[place] && claimed[place] && root_done[place];
+      valid_next[place] = arrive[place]
+                          || (valid[place] && !(drop && pending_place == PLACE_BITS'(place))
+                              && !(take_word[place] && words_sent[place] == 2'd3));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      claimed <= '0;
+      root_done <= '0;
+      sending <= '0;
+      words_sent <= '0;
+      disp_ready <= 1'b0;
+    end else begin
+      valid <= valid_next;
+      disp_ready <= cfg_enable && !(&valid_next);
+      for (int place = 0; place < PLACES; place++) begin
+        if (arrive[place]) begin
+          claimed[place] <= 1'b0;
+          root_done[place] <= 1'b0;
+          sending[place] <= 1'b0;
+          words_sent[place] <= 2'd0;
+        end else begin
+          if (check_valid && check_idle && pending_place == PLACE_BITS'(place)) begin
+            claimed[place] <= 1'b1;
+          end
+          if (take_root[place]) begin
+            root_done[place] <= 1'b1;
+          end
+          if (take_word[place]) begin
+            sending[place] <= 1'b1;
+            words_sent[place] <= words_sent[place] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Row data shifts down one word per word sent
+  for (genvar place = 0; place < PLACES; place++) begin : g_place
+    logic row_clk;
+
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(arrive[place] || take_word[place]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    logic [SLOT_BITS-1:0] place_slot;
+    logic [255:0]         place_row;
+
+    always_ff @(posedge row_clk) begin
+      if (arrive[place]) begin
+        place_slot <= disp_data[255:247];
+        place_row <= disp_data;
+      end else begin
+        place_row <= {64'd0, place_row[255:64]};
+      end
+    end
+
+    assign slot[place] = place_slot;
+    assign row[place] = place_row;
+  end
+
+  assign occupied = |valid;
+
+  // One place waits for its check at a time
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pending));
+
+endmodule
