@@ -5,7 +5,7 @@
 module rtu_dispatch_buffer
   import rtu_pkg::*;
 #(
-  parameter int PLACES = 2
+  parameter int PLACES = LANES
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -35,7 +35,6 @@ module rtu_packet_unit
   output logic                              l1_rsp_ready,
   input  logic [255:0]                      l1_rsp_data,
 
-  input  logic                              cfg_enable,
   input  logic [31:7]                       cfg_bvh_base,
   input  logic                              cfg_invalidate,
 
@@ -69,7 +68,7 @@ module rtu_packet_unit
   logic                             free_available;
   logic                             replay_ready;
 
-  assign new_allowed = cfg_enable && free_available && !replay_ready;
+  assign new_allowed = free_available && !replay_ready;
 
   rtu_gatherer u_gatherer (
     .clk(clk),

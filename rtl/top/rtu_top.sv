@@ -147,7 +147,6 @@ module rtu_top
     .l1_rsp_valid(l1_rsp_valid),
     .l1_rsp_ready(l1_rsp_ready),
     .l1_rsp_data(l1_rsp_data),
-    .cfg_enable(cfg_enable),
     .cfg_bvh_base(cfg_bvh_base),
     .cfg_invalidate(cfg_invalidate),
     .inval_pending(inval_pending),
