@@ -114,11 +114,14 @@ module rtu_ray_state (
   // Writers never meet on one ray
   logic collision;
 
+  logic [5:0] writers;
+
   always_comb begin
     collision = 1'b0;
+    writers = '0;
     for (int ray = 0; ray < 64; ray++) begin
-      if (!$onehot0({claim_hit[ray], update_hit[ray], complete_hit[ray], resume_hit[ray], result_hit[ray],
-                     done_hit[ray]})) begin
+      writers = {claim_hit[ray], update_hit[ray], complete_hit[ray], resume_hit[ray], result_hit[ray], done_hit[ray]};
+      if ((writers & (writers - 6'd1)) != 6'd0) begin
         collision = 1'b1;
       end
     end
