@@ -1,0 +1,92 @@
+{
+  "top": "rtu_top",
+  "files": [
+    "rtl/common/rtu_pkg.sv",
+    "rtl/common/rtu_clock_gate.sv",
+    "rtl/common/rtu_sync.sv",
+    "rtl/common/rtu_reset_sync.sv",
+    "rtl/common/rtu_sram_node.sv",
+    "rtl/common/rtu_sram_ray.sv",
+    "rtl/common/rtu_regfile_stack.sv",
+    "rtl/tile/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rtu_tb",
+    "files": [
+      "model/rtu_model_pkg.sv",
+      "tb/rtu_tb_pkg.sv",
+      "tb/rtu_tb_ahb.sv",
+      "tb/rtu_tb_l1.sv",
+      "tb/rtu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=packets",
+      "+test=overflow",
+      "+test=intersect",
+      "+test=stall_pulses",
+      "+test=refill",
+      "+test=reset_miss",
+      "+test=cold_cache",
+      "+test=done_backpressure",
+      "+test=fp_special",
+      "+test=reset_traffic",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rtu_model_pkg.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "rtu_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "flow/constraints/rtu_top_func.sdc",
+      "flow/constraints/rtu_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ray_node_tests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

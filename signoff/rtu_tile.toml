@@ -1,0 +1,47 @@
+# Muscovite-RTU ray tile: sign-off configuration that follows the implementation
+include = "signoff/rtu_tile.limits.toml"
+design = "designs/rtu_tile.json"
+
+[files]
+synth = "build/rtu_tile/synth.v"
+def = "build/rtu_tile/8_placed.def"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rtu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rtu_tile_shift.sdc"]
+
+# Port budgets of the tile, from the specification's section on budgets across the levels
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.361]
+output_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Macros of the rest of the top, which the bench simulates around the tile
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]

@@ -1,0 +1,38 @@
+# Muscovite-RTU top level: sign-off configuration that follows the implementation
+include = "signoff/rtu_top.limits.toml"
+design = "designs/rtu_top.json"
+
+[files]
+synth = "build/rtu_top/synth.v"
+def = "build/rtu_top/8_placed.def"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rtu_tile"
+lef = "build/rtu_tile/rtu_tile.lef"
+lib = { slow = "build/rtu_tile/rtu_tile_SS.lib", fast = "build/rtu_tile/rtu_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rtu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rtu_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
