@@ -1,0 +1,53 @@
+# Ray tile: flow settings by stage
+
+export DESIGN_NAME = rtu_tile
+export SDC_FILE = flow/constraints/rtu_tile_func.sdc
+
+# Floorplan
+# The core holds the placed cells and the ray table at 58%. Placement adds the clock tree, repair and hold buffers to
+# the scan netlist, about 5% of its area in the first run. Height over width follows the first cut of 101 by 91 um.
+export CORE_UTILIZATION = 58
+export PLACE_GROWTH = 1.05
+export CORE_ASPECT_RATIO = 1.11
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+
+# Macros
+# The ray table sits in the corner away from the band, pins (west edge, M4) towards the logic.
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ORIENTATION = R0
+
+# Pins: all on the edge that faces the band
+export PIN_EDGE = bottom
+export IO_PLACER_V = M5 M3
+
+# Grid
+export TAP_DISTANCE = 25
+export PDN_PIN_LAYER = M5
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Sources and macro views
+RTL = $(TILE_RTL)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib
+export SYNTH_BLACKBOXES =
+
+# Planned layers, held by the floorplan check
+export ROUTING_LAYERS_PLANNED = M2 M5
+export GRID_LAYERS_PLANNED = M1 M2 M5
+
+# Scan enable tree: one buffer for each 8 um square of loads, then coarser
+export SCAN_ENABLE_PITCH = 8
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# Clock tree
+export CTS_ARGS =

@@ -1,0 +1,65 @@
+# Muscovite-RTU top: flow settings by stage
+
+export DESIGN_NAME = rtu_top
+export SDC_FILE = flow/constraints/rtu_top_func.sdc
+
+# Sources and macro views; the tile is a hardened block
+RTL = $(TOP_RTL)
+TILE_VIEWS = $(BUILD)/rtu_tile
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/rtu_tile.lef
+MACRO_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib $(TILE_VIEWS)/rtu_tile_SS.lib
+export SYNTH_BLACKBOXES = rtu_tile
+
+# Floorplan
+# Two rows of four tiles with 10 um channels, a ring of 8 um for port buffers, and the band between the rows. The
+# die is 1.3 wide for 1 high, which sets the band's height once the tile's outline is known.
+export DIE_ASPECT_RATIO = 1.3
+export TILE_CHANNEL = 10
+export DIE_RING = 8
+export PLACE_SITE = asap7sc7p5t
+
+# Macros
+# Node cache at the band centre, two macros either side of a logic column each; the stacks of lanes i and i+4
+# under each tile pair, either side of a logic column; every halo keeps pin access and the macro grids.
+export NODE_CACHE_COLUMN = 20
+export STACK_COLUMN = 16
+export STACK_INSET = 12
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ORIENTATION = R0 MY
+
+# Pins
+# L1 fill on M7 at two tracks over about 40 um centred on the channel between tiles 1 and 2; ray ports west, leaf
+# east, AHB, clocks, resets and scan south over tiles 5 and 6.
+export L1_PIN_LAYER = M7
+export SOUTH_PIN_SPREAD = 200
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Grid
+export TAP_DISTANCE = 25
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan: chain 15 holds the fabric registers
+export SCAN_CHAINS = 16
+export FABRIC_CHAIN = 15
+export TILE_CHAIN_LENGTH = 681
+
+# Scan enable tree: one buffer for each 8 um square of loads, then coarser
+export SCAN_ENABLE_PITCH = 8
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Clock tree
+# The tiles are sinks with their own insertion delay; the tree is held to 40 ps of skew so that the tiles and the
+# top's registers stay within the specification's 100 ps.
+export CTS_ARGS = -max_skew 40
+
+# Planned layers, held by the floorplan check
+export CORE_UTILIZATION = 0
+export ROUTING_LAYERS_PLANNED = M2 M7
+export GRID_LAYERS_PLANNED = M1 M2 M5 M8 M9

@@ -1,0 +1,48 @@
+# Top grid: rails on M1 and M2 and straps on M5 in the band, a mesh on M8 and M9 over everything, fed at M9 pins
+source flow/common/session.tcl
+open_stage $::env(RESULTS_DIR)/3_pins.def
+
+# Taps
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Supplies
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Band grid and mesh
+# pdngen's default via arrays between the upper straps break the deck's cut spacing, so each connection above M5
+# gets a cut pitch.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.952 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20 -offset 5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles: their M5 straps meet the mesh from above
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rtu_tile
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114}
+
+# SRAMs: straps of their own on M5, at the tile's pitch so that a stack macro gets several, join their M4 rails
+# to the mesh
+set srams [lsearch -all -inline -not [macro_masters [ord::get_db_block]] rtu_tile]
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.114 0.114}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_def $::env(RESULTS_DIR)/4_pdn.def
