@@ -15,6 +15,7 @@ SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 LVT_LIBS = $(foreach group,SIMPLE AO OA INVBUF SEQ,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*)))
 SLVT_LIBS = $(foreach group,SIMPLE AO OA INVBUF SEQ,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib*)))
 FAST_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
+TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -25,9 +26,13 @@ COMMON_RTL = rtl/common/rtu_pkg.sv $(filter-out rtl/common/rtu_pkg.sv,$(sort $(w
 TILE_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: all synth-tile place-tile gpl-tile eqcheck-tile abstract-tile synth-top place-top check-floorplan-bad \
+.PHONY: all ci synth-tile place-tile gpl-tile equivalence-tile abstract-tile synth-top place-top check-floorplan-bad \
   check-floorplan-fails run clean FORCE
 all: $(if $(wildcard rtl/tile/rtu_tile.sv),place-tile) $(if $(wildcard rtl/top/rtu_top.sv),place-top)
+
+# The checks of every landing (the README's test command)
+ci:
+	scripts/ci.sh
 
 synth-tile:
 	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/synth.v
@@ -35,7 +40,7 @@ place-tile:
 	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/8_placed.def $(BUILD)/rtu_tile/check_floorplan.ok runs/rtu_tile_placed.png
 gpl-tile:
 	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/7_scan_stitch.def $(BUILD)/rtu_tile/checks.ok
-eqcheck-tile:
+equivalence-tile:
 	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/equivalence.ok
 check-floorplan-bad:
 	$(MAKE) LEVEL=tile check-floorplan-fails
@@ -99,13 +104,15 @@ $(R)/checks.ok: $(R)/7_scan_stitch.def flow/$(LEVEL)/checks.tcl $(SDC_FILE)
 	$(CHECK_LOG) $(R)/logs/checks.log
 	@touch $@
 
-# Views for the level above: LEF, and Liberty at SS and FF from their own sessions
+# Views for the level above: LEF, and Liberty at SS, TT and FF from their own sessions
 $(R)/$(DESIGN_NAME).lef: $(R)/8_placed.def flow/$(LEVEL)/abstract.tcl $(SDC_FILE)
 	grep -v set_driving_cell $(SDC_FILE) > $(R)/abstract.sdc
 	CORNER=SS SDC_FILE=$(R)/abstract.sdc $(LAYOUT) flow/$(LEVEL)/abstract.tcl > $(R)/logs/abstract_SS.log 2>&1 \
 	  || { tail -20 $(R)/logs/abstract_SS.log; exit 1; }
 	CORNER=FF SDC_FILE=$(R)/abstract.sdc LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS)" $(LAYOUT) flow/$(LEVEL)/abstract.tcl \
 	  > $(R)/logs/abstract_FF.log 2>&1 || { tail -20 $(R)/logs/abstract_FF.log; exit 1; }
+	CORNER=TT SDC_FILE=$(R)/abstract.sdc LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS)" $(LAYOUT) flow/$(LEVEL)/abstract.tcl \
+	  > $(R)/logs/abstract_TT.log 2>&1 || { tail -20 $(R)/logs/abstract_TT.log; exit 1; }
 
 # Equivalence of the netlist after the first placement with the RTL
 $(R)/equivalence.ok: $(R)/7_scan_stitch.def $(RTL)

@@ -24,12 +24,16 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.361]
 output_ns = [0.0, 0.311]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -21,7 +21,7 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "rtu_tile"
 lef = "build/rtu_tile/rtu_tile.lef"
-lib = { slow = "build/rtu_tile/rtu_tile_SS.lib", fast = "build/rtu_tile/rtu_tile_FF.lib" }
+lib = { slow = "build/rtu_tile/rtu_tile_SS.lib", typical = "build/rtu_tile/rtu_tile_TT.lib", fast = "build/rtu_tile/rtu_tile_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -30,6 +30,12 @@ sdc = ["flow/constraints/rtu_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/rtu_top_shift.sdc"]
+
+# Drivers and loads of every port, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }
