@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# The checks of every landing. Each step runs even when an earlier one failed; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Sign-off's function checks at both levels
+step tile-function signoff run signoff/rtu_tile.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci_tile
+step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci_top
+
+# The tile's flow through global placement, its constraint and supply checks, and equivalence with the RTL
+step tile-placement make gpl-tile THREADS="$threads"
+step tile-equivalence make equivalence-tile THREADS="$threads"
+
+# Floorplan and scan targets on the placed tile, and the check's rejection of a bad one
+step tile-floorplan make LEVEL=tile build/rtu_tile/8_placed.def build/rtu_tile/check_floorplan.ok THREADS="$threads"
+step floorplan-check-rejects make check-floorplan-bad
+
+# Constraints and taps of each level before routing
+step tile-early signoff run signoff/rtu_tile.toml --early build/rtu_tile/8_placed.def -j "$threads" --out $out/ci_tile_early
+step top-synthesis make synth-top THREADS="$threads"
+step top-early signoff run signoff/rtu_top.toml --early build/rtu_top/synth.v -j "$threads" --out $out/ci_top_early
+
+# Documents build without errors
+step documents python3 scripts/check_docs.py doc/*.rst README.rst
+
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
