@@ -146,7 +146,8 @@ testbench are named by their ``+test`` argument.
        accepts.
      - The interface requires the intersection unit and its return path
        to drop outstanding leaves and updates on ``rst_n``, as for the L1.
-     - ``+test=reset_traffic``
+     - ``+test=reset_miss`` (the intersection model drops its held
+       updates, and a stale one is counted as dropped)
    * - S4
      - high
      - Missed nodes that share a set evict each other before their
@@ -170,3 +171,12 @@ testbench are named by their ``+test`` argument.
        is limited to 150 ps before hardening.
      - the top's port timing in sign-off, insertion delays from the clock
        tree report
+
+Status of the coverage
+======================
+
+Every testbench run named above passes. R9 and R10 need flat timing across both levels, and S5 and S6 need the
+routed top, the top's IR check and its clock tree report, none of which has run yet. The placed tile's clock
+latency is 269 to 289 ps, above the 150 ps that S6 asks of the hardened tile, so that row is open until the
+tile's tree is rebuilt for it. For R11 the placement reports count 416,161 placed cells against 216,000 (run
+r01), which stands in the pending list; the floorplan check holds the tile's utilization in CI.

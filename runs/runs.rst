@@ -1,0 +1,15 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at the SS corner with 5% derates and 27 ps
+setup uncertainty, from the placement session's estimate of the wires (no routing yet). Area is the placed
+standard-cell area without the macros.
+
+====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
+Run    Level      RTL commit  Stage reached  WNS (ps)  TNS (ns)    Hold     Overflow  DRC   Area (um2) Record
+====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
+r01    both       b9da6e8     synthesis      n/a       n/a         n/a      n/a       n/a   n/a        ``r01_first_synthesis.rst``
+r02    rtu_tile   b9da6e8     placement      0         0           +12.5    not run   n/a   5,355      ``r02_placement.rst``
+r03    rtu_top    b9da6e8     placement      -395.8    -452.7      +1.0     not run   n/a   16,496     ``r02_placement.rst``
+r04    rtu_top    0093a7f     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r04_throughput.rst``
+====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
