@@ -402,7 +402,9 @@ The L1 returns exactly four 256-bit words for each request, word 0 first,
 and answers requests in the order it took them, without interleaving. Word
 *w* carries node bits [256w+255 : 256w]. The unit has at most four
 requests outstanding, and at most one for each set of its cache (node
-index bits 7:0).
+index bits 7:0). It offers at most one request and takes at most one word
+every two cycles, because it holds a single request register and a single
+fill word buffer.
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +465,8 @@ the arithmetic bit for bit. The SM and the BVH builder follow these rules.
 - A negative t_max makes every child miss, and +inf is allowed. −0 and +0
   are equal.
 - Exponent bytes 0 and 255 are ordinary scales 2^-127 and 2^128.
-- The arithmetic does not define an FP32 overflow of the translated origin
-  (\|o − p\| of 2^128 or more), so such inputs are outside this
-  specification.
+- A translated origin o − p that overflows FP32 becomes ±inf, and the ray
+  then misses every child of that node, as for an infinite ray origin.
 
 
 Registers
@@ -475,8 +476,10 @@ The AHB-Lite slave decodes ``haddr[11:0]`` as byte offsets of 32-bit
 registers. Only 32-bit transfers (``hsize`` = 3'b010) are accepted. Any
 other size gets a two-cycle ERROR response and has no effect. Unmapped
 offsets read 0, and writes to them or to read-only registers are ignored
-with an OKAY response. The number of wait states of an OKAY transfer is
-set in the control RTL.
+with an OKAY response. A 32-bit transfer completes with no wait states.
+``hreadyout`` and ``hresp`` come from registers, and ``hrdata`` is selected
+by the registered address and reads 0 outside a read data phase.
+``haddr[1:0]``, ``hburst``, ``hprot`` and BUSY transfers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +570,10 @@ The ID value shown is for CHILD_TESTERS = 4. Offset 0x1C is unmapped.
 The counters (0x14 to 0x38) are 32-bit, wrap, count in the ``clk`` domain
 and are cleared by ``rst_n``. The fabric side holds copies refreshed
 continuously through a handshake, so a read returns a value at most about
-40 ``hclk`` cycles old. Two counters read one after the other may come
-from different copies. A fill is outstanding from its L1 request until the
+28 ns (11 ``hclk`` cycles) old. Simulation measured ages of up to 23 ns.
+Two counters read one after the other may come from different copies. The
+copies read 0 while STATUS[4] is 1. A fill is outstanding from its L1
+request until the
 packet that missed has read the node, and STATUS[2] shows it.
 
 
@@ -578,11 +583,14 @@ Clock-domain crossings
 Settings (enable, BVH base, invalidate request) cross from ``hclk`` to
 ``clk``, and status and counters back, through four-phase handshakes with
 held data. A write to CTRL, INVALIDATE or BVH_BASE takes effect in the
-``clk`` domain a few cycles after its data phase, and STATUS[3] reads 1
-until it has. The exact figure is set in the control RTL. INVALIDATE reads
-1 from the write until the cache has been cleared and the acknowledgement
-has returned to the fabric side. Both crossings recover by themselves when
-either side is reset alone.
+``clk`` domain at most about 6 ``hclk`` plus 9 ``clk`` cycles (23 ns) after
+its data phase, and STATUS[3] reads 1 until it has. Simulation measured
+5.3 ns to 20.8 ns. INVALIDATE and STATUS[1] read 1 from the write until the
+request has reached the ``clk`` domain and the second status copy after
+that shows no invalidate pending in the packet side, which means the cache
+has been cleared. Both crossings recover by themselves when either side is
+reset alone, and the first counter copy after ``hresetn`` arrives within
+12 ``hclk`` cycles of the release.
 
 
 Resets
@@ -613,29 +621,36 @@ rises (the tiles' copy one ``clk`` edge later).
        reach 0 in the ``clk`` domain after the handshake. The compute
        state is kept, and rays inside go on, but a node they fetch after
        the new base arrives comes from base 0. The fabric's copies of the
-       counters read 0 until the next refresh. Software should reset the
+       counters read 0 until the first refresh after the release.
+       Software should reset the
        fabric only while STATUS.busy is 0, or together with ``rst_n``.
    * - both
      - both lengths
      - everything above
 
 The minimum lengths cover every flop, pipeline and handshake that a reset
-must clear. A synchronous flop needs one edge with its reset low, the
-tiles' copy adds one edge, and the other side of each crossing needs up to
-three of its own edges (two synchronizer stages and the state change) to
-see the reset side return to rest. For ``rst_n`` that is three ``hclk``
-cycles, 7.5 ns or 8.5 ``clk`` cycles, plus the reset copy, which 16 cycles
-cover with margin. For ``hresetn`` three ``clk`` cycles and the slave's
-own flops need far less than 8 ``hclk`` cycles (20 ns).
+must clear. A synchronous flop needs one edge with its reset low, the tiles'
+copy adds one edge, and the other side of each crossing needs up to three of
+its own edges (two synchronizer stages and the state change) to see the
+reset side return to rest. The control logic therefore needs about 9 ``clk``
+cycles of ``rst_n`` and about 1 ``hclk`` cycle of ``hresetn``, and the
+minimum lengths in the table leave a wide margin. In simulation of the
+control logic every check also passed with ``rst_n`` held for only 2 ``clk``
+cycles and ``hresetn`` for 1 ``hclk`` cycle.
 
 No port takes a transfer while the logic behind it is in reset. From the
 first ``clk`` edge at which ``rst_n`` is low until the logic leaves reset,
 ``disp_ready``, ``tmax_ready``, ``l1_rsp_ready``, ``done_valid``,
 ``leaf_valid`` and ``l1_req_valid`` are 0. A dispatch, update or L1 word
-taken at that first edge is discarded. In the same way ``hreadyout`` is 0 while the slave is in
-reset, so an access that starts in the first cycle after ``hresetn`` rises
-waits until the slave leaves reset and then completes normally. The readies
-may stay low a few cycles longer after the release.
+taken at that first edge is discarded. The readies may stay low a few
+cycles longer after the release.
+
+``hreadyout`` is 0 while the fabric domain is in reset. This departs from
+the AHB-Lite rule that HREADYOUT is high during reset. The integration must
+therefore not route ``hready`` through this slave while ``hresetn`` is
+asserted, or else must hold the bus master in reset too. An access that
+starts in the first cycle after ``hresetn`` rises waits and completes at
+the fifth ``hclk`` edge after the release.
 
 Two neighbours must act on ``rst_n`` too, because neither port carries a
 tag that would let the unit recognise stale traffic.
@@ -665,16 +680,18 @@ Requests that meet
        node.
    * - two misses on one set, different nodes
      - The second waits without an L1 request until the packet of the
-       first has read its node. Only then is the second node requested, so
-       the L1 sees at most one request per set at a time.
+       first has read its node. It then replays once, misses, and only
+       then requests its node, so the L1 sees at most one request per set
+       at a time.
    * - two misses on one node
-     - As above. The second packet may replay without a request, or the
-       node may be requested again after the first has read it.
+     - The misses are not merged. The second waits, replays after the
+       first has read the node, and hits without a request of its own.
    * - invalidate during traffic
-     - The clear waits until no fill is outstanding and no request is in
-       flight, and no new request goes out meanwhile. Packets that read
-       before the clear use the old contents, and every read after it
-       fetches from memory again. Which rays see which version is free.
+     - The clear waits until no request is in flight and every requested
+       node has arrived, and no new request goes out meanwhile. Packets
+       that read before the clear use the old contents, and every read
+       after it fetches from memory again. Which rays see which version
+       is free.
    * - INVALIDATE written while pending
      - It may merge with the pending invalidate. Software that needs a
        clear after a given point writes once INVALIDATE reads 0.
@@ -715,6 +732,7 @@ Scan
 In the shift mode ``scan_en`` is 1, both clocks run at 10 ns and the
 sixteen chains shift from ``scan_in[i]`` to ``scan_out[i]``. Each chain is
 in one clock domain. The scan flops have only an inverted output, so the
-value at ``scan_out[i]`` is inverted once for each flop of the chain. The
-chain lengths and the clock domain of each chain are set at scan insertion.
+value at ``scan_out[i]`` is inverted once for each flop of the chain.
+Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``hclk``
+domain. The chain lengths are those of the stitched netlist.
 In the functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.

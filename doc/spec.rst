@@ -98,10 +98,11 @@ Units
 
 The shared constants (package ``rtu_pkg``) are CHILD_TESTERS = 4,
 PACKET_PERIOD = 2 steps, MISS_ENTRIES = 4, QUEUE_PLACES = 20,
-STACK_FRAMES = 4, BEAT_LEAD = 2, TILE_LATENCY = 10, ROW_WRITE_CYCLES = 3,
+STACK_FRAMES = 4, BEAT_LEAD = 2, TILE_LATENCY = 11, ROW_WRITE_CYCLES = 3,
 TMAX_WRITE_CYCLES = 6 and STEP_BOUND = 18. PACKET_PERIOD is
-ceil(8 / CHILD_TESTERS). CHILD_TESTERS is confirmed at the first synthesis
-(see Cell count and outline below).
+ceil(8 / CHILD_TESTERS), and TILE_LATENCY is 9 + 2 · ceil(4 / CHILD_TESTERS).
+CHILD_TESTERS stays at 4 after the first synthesis, for the reasons given
+in Cell count and outline below.
 
 Memories
 --------
@@ -188,8 +189,8 @@ all lanes when the packet misses. A tile presents a frame only for an enabled
 lane, exactly one per packet, in step *b*\ +TILE_LATENCY where *b* is the
 step of beat 0. The top samples it at the end of that step.
 
-The packet unit may drive one beat register per tile or one per tile pair.
-The choice is made in the packet unit's RTL.
+A single 512-bit beat register bank at the band centre drives all eight
+tiles.
 
 
 Steps and the stall
@@ -216,7 +217,9 @@ during a stall (review finding R5).
 
 Outside the stall are the ray write channel and the ray table's write port,
 node cache fills, the lane logic after the frame capture, and every port.
-The ray write channel has its own enable and clock gate in each tile.
+A tile has 25 pipeline clock gates, each enabled when ``stall`` is low and
+a packet is in that stage. The ray write channel and the registers that
+capture SRAM read data have clock gates of their own outside the stall.
 
 The stall request is a register in the lane unit, and the stall register
 follows it by one cycle. A buffer that passes its high-water mark in cycle
@@ -227,51 +230,134 @@ Pipeline
 ========
 
 The table follows one packet with the stall low throughout. Cycle 0 is the
-packet's first node cache read.
+packet's read step *s*, in which it reads words 0 and 1 of its node, so
+beat 0 is presented in cycle 2 (step *b*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 50 38
 
    * - Cycle
      - Top
      - Tile
-   * - before 0
-     - gather and issue
+   * - −2
+     - leader chosen among the lane heads
+     -
+   * - −1
+     - leader's node compared with every queued ray, packet decided, its
+       rays removed from the queues
      -
    * - 0
-     - read of words 0 and 1, ``pkt_read`` presented
-     - samples ``pkt_entry``
+     - ``pkt_read`` and ``pkt_entry`` presented, words 0 and 1 read, valid
+       bit sampled, rays copied into the packet's miss entry
+     - ``pkt_entry`` registered
    * - 1
-     - read of words 2 and 3, tag and valid check on words 0 and 1
+     - words 2 and 3 read, tag and both valid samples checked, beat 0
+       loaded
      - ray table read
    * - 2
-     - beat 0 presented with the lane enables
-     - ray row and beat 0 meet
+     - beat 0 presented with the lane enables (all 0 on a miss)
+     - beat 0 captured
    * - 3
      - beat 1 presented
-     - translation and scaling begin
-   * - 3 to 11
+     - beat 1 captured, translation begins
+   * - 4 to 12
      -
-     - child tests on beat 0 then beat 1, compaction
-   * - 12
-     - frames and the leaf mask (``ret_valid``, ``ret_leaf_mask``)
-       captured
+     - child tests, compaction into the frame register
+   * - 13
+     - ``ret_valid`` and ``ret_leaf_mask`` (hit packets only), captured
+       with the frames at the end of the cycle
      - frame presented
-   * - 13 to 17
-     - lane logic: overflow decision, first child, stack write
+   * - 14
+     - lane logic stage 1
+     -
+   * - 15
+     - lane logic stage 2, stack written at the end of the cycle
      -
 
-From a packet's first node cache read to the last of its frames written in
-the stacks, at most STEP_BOUND = 18 cycles pass when the stall stays low
-and no fill conflicts. A stall adds only its stalled cycles. This bound,
-with 512 rays in flight, hides the loop. The RTL carries an assertion of
-the bound.
+The packet side takes BEAT_LEAD + TILE_LATENCY = 13 steps from the read to
+the frames, and the lane logic two cycles from the capture to the stack
+write. The frames are therefore in the stacks 15 cycles after the read
+cycle when the stall stays low and no fill conflicts, which keeps three
+cycles of margin to STEP_BOUND = 18. A stall adds only its stalled cycles,
+because the lane logic after the capture runs outside it. This bound, with
+512 rays in flight, hides the loop. The RTL checks it with two assertions,
+one counting steps in the issue pipeline and one counting cycles from the
+capture to the stack write in the lane pipeline.
 
-The first 13 cycles are fixed by BEAT_LEAD and TILE_LATENCY. That leaves at
-most five cycles for the lane logic. The split of the tile's ten steps and
-the lane logic's final depth are set in their RTL. Should TILE_LATENCY
-change, the lane logic gets 18 − 3 − TILE_LATENCY cycles.
+Tile pipeline
+-------------
+
+The tile registers ``pkt_entry`` only when ``pkt_read`` is high. Its steps,
+counted from the beat 0 step *b*, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Step
+     - Work
+   * - *b*\ −2
+     - ``pkt_read`` and ``pkt_entry`` registered
+   * - *b*\ −1
+     - ray table read, packet reads first. The data is captured on the
+       next edge whatever the stall. A t_max read-modify-write captures
+       only into its own row buffer, so its row can never be taken for
+       packet data (review finding R5).
+   * - *b*
+     - beat 0 captured: node origin, scales, child base, boxes of children
+       0 to 3
+   * - *b*\ +1
+     - first subtraction stage (compare, swap, align with guard, round and
+       sticky bits). Ray terms: inverse directions rounded down and up to
+       8 bits and scaled, the t_max key, the NaN and negative t_max faults.
+       Beat 1 captured (boxes of children 4 to 7, and the child order of
+       the ray's octant).
+   * - *b*\ +2
+     - 28-bit addition and leading-zero count
+   * - *b*\ +3
+     - normalization, rounding to nearest even, flush and overflow. The
+       neighbours below and above give [L, H].
+   * - *b*\ +4
+     - each of the six interval ends gets its exponent scaled by the node
+       exponent and is aligned into a fixed-point window from 2^15 down to
+       2^-24, with the lower bits folded into a sticky bit. Ends of 2^16
+       and above set shared flags.
+   * - *b*\ +5
+     - terms shared by all children. First tester stage for children 0
+       to 3 (box byte plus or minus the integer part, case selection).
+   * - *b*\ +6
+     - second tester stage for children 0 to 3 (normalize, select, and
+       truncate d with a round-up bit). First stage for children 4 to 7.
+   * - *b*\ +7
+     - product d · I8 with directed rounding, ordered key, near and far
+       swapped by the direction's sign
+   * - *b*\ +8
+     - key rounding and the checks near ≤ far, near ≤ t_max and far ≥ 0,
+       giving the hits of children 0 to 3
+   * - *b*\ +9
+     - hits of children 4 to 7
+   * - *b*\ +10
+     - compaction in the octant's order into the frame register
+
+The frame is presented in step *b*\ +TILE_LATENCY. With two testers the
+tile holds each beat for two steps, TILE_LATENCY becomes 13 and the stack
+writes move to cycle 17, still inside the bound.
+
+Lane logic
+----------
+
+Each lane captures its frame when ``frame_valid`` is high and ``stall`` is
+low, and the leaf mask when ``ret_valid`` is high and ``stall`` is low. The
+captured frame and mask hold through both stages, because a lane sees at
+most one frame every PACKET_PERIOD steps.
+
+Stage 1 picks one operation, a frame first, then a new ray's root, then a
+resume. It looks up the ray's stack depth, decides overflow and, for a
+pop, issues the stack read. Stage 2 takes the read data straight from the
+macro, writes the stack and produces the child, the new depth and the new
+state. A read never meets a write of its own row (the RTL asserts this), so
+the stack needs no bypass.
 
 
 Child test arithmetic
@@ -346,8 +432,11 @@ for that axis. An inv_a of ±0 gives t = 0 for both distances of that axis.
 
 A NaN in the ray's origin, inverse direction or t_max, or in the node
 origin, and an infinite ray origin or node origin, make every child miss.
-There is no true hit to lose in these cases. A negative t_max makes every
-child miss through the comparison. A t_max of +inf is ordinary.
+There is no true hit to lose in these cases. A translated origin
+o_a − p_a that overflows FP32 becomes ±inf by the IEEE rounding of step 1,
+and the ray then misses every child of that node, as for an infinite ray
+origin. A negative t_max makes every child miss through the comparison. A
+t_max of +inf is ordinary.
 
 Why it is built this way
 ------------------------
@@ -453,7 +542,9 @@ follows it literally. There is no distance sort.
 Ray states
 ==========
 
-Each ray has one state at the top, kept per slot in the lane unit.
+Each ray has one state at the top, kept per slot in the lane unit. The
+3-bit state and the 3-bit stack depth of every ray are held in flops,
+stored inverted, with one clock gate per ray.
 
 .. list-table::
    :header-rows: 1
@@ -468,15 +559,25 @@ Each ray has one state at the top, kept per slot in the lane unit.
        entry
    * - WAIT_TMAX
      - a leaf was sent and the ray waits for its t_max update
+   * - WAIT_WRITE
+     - the ray table write of a new row or of a t_max update is not yet
+       complete
    * - WAIT_RESUME
      - the ray waits to pop its stack
    * - END_PENDING
      - the ray has ended and keeps its 2-bit done status until the done
        buffer has a place
 
-A ray in WAIT_RESUME resumes when its ray table write is complete, the unit
-is not stalled and its lane's ready queue has a free place. A resume is a
-pop. Every ray that ends passes through END_PENDING, and the slot becomes
+A ray reaches WAIT_RESUME only once its ray table write is complete. It
+resumes when the unit is not stalled and its lane's ready queue has a free
+place, and a resume is a pop. Each lane keeps one registered resume
+candidate, picked among its WAIT_RESUME rays round robin over groups of
+eight entries and lowest first inside a group. The candidate enters the
+lane logic's stage 1 only in a cycle with no frame and no root, with
+``stall`` and the stall request both low, with the lane's leaf claims below
+their mark (see Buffers and skid) and with fewer than QUEUE_PLACES rays of
+the lane in TRAVERSING. Every ray that ends passes through END_PENDING, and
+the slot becomes
 IDLE only when its done report is written into the done buffer (review
 finding S1).
 
@@ -490,9 +591,14 @@ finding S1).
      - Action
    * - IDLE
      - dispatch
+     - WAIT_WRITE
+     - root written to the stack as an entry with one child (child base =
+       root, slot 0 = child 0, not a leaf), then the row sent to the ray
+       table
+   * - WAIT_WRITE
+     - ray table write complete
      - WAIT_RESUME
-     - row written to the ray table, root written to the stack as an entry
-       with one child (child base = root, slot 0 = child 0, not a leaf)
+     -
    * - WAIT_RESUME
      - resume, popped child is an inner node
      - TRAVERSING
@@ -528,8 +634,8 @@ finding S1).
      - status ended
    * - WAIT_TMAX
      - t_max update without the end flag
-     - WAIT_RESUME
-     - new t_max written through the ray write channel
+     - WAIT_WRITE
+     - new t_max sent through the ray write channel
    * - END_PENDING
      - done buffer has a place
      - IDLE
@@ -554,7 +660,7 @@ node uses its low 23 bits as the node index.
 A ray's order of leaves and its done status depend only on its inputs, the
 BVH and the t_max updates it receives. They do not depend on packet
 formation, misses, stalls or other rays, because the ray's child tests run
-only in TRAVERSING and its t_max changes only in WAIT_TMAX. The testbench
+only in TRAVERSING and its t_max is written only in WAIT_WRITE. The testbench
 relies on this.
 
 
@@ -568,11 +674,30 @@ entries. Each lane has two fakeregfile_128x64 macros, and entry *k*
 (0 to 3) of ray entry *r* lives in macro k[0] at row {r, k[1]}. The stack
 depth of every ray is kept in flops.
 
-A pop takes the first remaining child of the top entry. The entry shrinks,
-and it is removed when it becomes empty. A pop from an empty stack ends the
-ray. The packing of an entry into 64 bits and the order of the macro's read
-and write ports among pushes, pops and dispatches are set in the lane
-unit's RTL.
+An entry is packed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:0
+     - child base
+   * - 34:32
+     - count of remaining children, 1 to 7
+   * - 55:35
+     - child numbers, the next child to pop in bits 37:35
+   * - 62:56
+     - leaf flags, in the same order as the child numbers
+   * - 63
+     - zero
+
+A pop takes the first remaining child of the top entry. The entry shrinks
+by shifting the child numbers and flags down one place, and it is removed
+when it becomes empty. A pop from an empty stack ends the ray. Stage 1 of
+the lane logic issues a pop's read, and stage 2 writes the shrunk entry, a
+pushed entry or a new ray's root entry.
 
 
 Ray table and the ray write channel
@@ -596,6 +721,21 @@ packet reads in consecutive cycles, so a waiting write waits one cycle at
 most. The lane unit starts the next transfer on a lane only after the
 previous one is complete, and resumes a ray only after its write is
 complete, so every child test after a resume sees the new t_max.
+
+Each lane's side of the channel sends a waiting t_max write first whenever
+the channel is free, and otherwise the four words of a new row back to
+back. A countdown of ROW_WRITE_CYCLES or TMAX_WRITE_CYCLES holds the next
+transfer until the previous one is complete, and the completion moves the
+ray from WAIT_WRITE to WAIT_RESUME one cycle later through a register.
+
+A dispatch goes into the lowest free dispatch place (see Buffers and skid
+for their number). In the cycle after it
+arrives it is checked against its slot's state and then dropped or
+claimed. A claimed place first offers its root to its lane's pipeline and,
+once the root is taken, its row to the lane's write channel one word at a
+time. The place frees after its fourth word. Eight rays for eight lanes
+are therefore taken one per cycle, which keeps a group of rays within the
+gatherer's wait.
 
 
 Node cache
@@ -622,48 +762,68 @@ replayed after the fill, and replays go ahead of new packets. A new packet
 issues only when a miss entry is free. A replay keeps its own miss entry
 until it reads its node, so it never waits for a free one.
 
-A set has at most one fill outstanding (review finding S4). A fill is
-outstanding from its L1 request until the packet that caused it has read
-its node. A later miss on a set with a fill outstanding waits in its miss
-entry without an L1 request until then. Without this rule, eight nodes that
-share a set could evict each other forever before any replay reads them.
-Two misses on the same node are handled the same way, and the second one
-may request the node again.
+A set has at most one fill outstanding (review finding S4). The miss entry
+that sends a set's L1 request owns the set's fill from the request until
+its replay hits. A later miss on that set waits in its own entry without an
+L1 request, and the owner's hit wakes every entry waiting on the set.
+Without this rule, eight nodes that share a set could evict each other
+forever before any replay reads them. Two misses on one node are not
+merged. The second waits, replays after the first has hit, and then hits
+without a request of its own. A waiting miss on another node of the same
+set replays once, misses again, and only then sends its request. The
+MISSES counter counts every missed read, replays included.
 
 Fills
 -----
 
 The L1 returns the four words of a node in request order. Word *w* is
-written to macro *w* in a free cycle of that macro. The valid bit is cleared
-when word 0 is written and set when word 3 is written, and the tag is
-written with word 0. A fill never writes a set between a packet's two read
-steps of that set. The fill path is outside the stall. Because the L1 has
+written to macro *w* in any cycle in which that macro is not being read,
+and it is held back only while a packet of the same set is between its two
+reads. The valid bit is cleared when word 0 is written and set when word 3
+is written, and the tag is written with word 0. The fill path is outside
+the stall. A request is loaded only into an empty request register, and a
+single buffer holds the incoming fill word, which limits the port's rate
+(interface specification, section L1 node fill). Because the L1 has
 no tag on its responses, ``rst_n`` must also clear its return path (review
 finding R7, and the interface specification's section on resets).
 
 Invalidate
 ----------
 
-An invalidate waits until no fill is outstanding and no L1 request is in
-flight, then clears every valid bit in one cycle. New L1 requests wait
-while it is pending.
+An invalidate waits until the request register is empty and every
+requested node has arrived, then clears every valid bit in one cycle. New
+L1 requests wait while it is pending.
 
 
 Gatherer
 ========
 
 Each lane has a ready queue of QUEUE_PLACES = 20 places, each holding an
-entry and a node index. The leader is the oldest queued ray. The packet
-takes from every other lane one queued ray that names the leader's node,
-wherever it stands in that lane's queue. A partial packet may wait up to 8
-cycles for more rays while fuller packets issue, which covers the
+entry and a node index, kept in arrival order by shifting. The packet takes
+the leader's ray and, from every other lane, the oldest queued ray that
+names the leader's node, wherever it stands in that lane's queue. A partial
+packet may wait up to 8 cycles for more rays, which covers the
 one-ray-per-cycle spread of the dispatch, leaf and t_max ports (review
-finding R1). At most one packet issues every PACKET_PERIOD steps, and none
-while stalled.
+finding R1).
 
-The exact policy (which packet issues when several are ready, and when a
-partial packet stops waiting) is set in the packet unit's RTL and will be
-stated here from it.
+The policy works in two steps, one cycle apart.
+
+1. Leader choice. Each lane head has an age, the number of cycles since
+   the lane's queue last went from empty to one ray. It starts at 1 and
+   saturates at 16, and a ray that moves up to the head keeps the running
+   count. If any head is 8 or older, the oldest head leads. Otherwise the
+   leader is the next lane with a queued ray in round-robin order from a
+   pointer, and the pointer then moves to the leader's lane plus one.
+2. Decision. If a miss entry is ready to replay, the replay issues and
+   nothing is taken from the queues. Otherwise the leader's node is
+   compared with all 160 places and the oldest match of each lane is
+   taken. The packet issues if a miss entry is free and the packet is
+   either full (eight lanes) or led by a head of age 8 or more. Otherwise
+   nothing issues, and the next decision comes one period later.
+
+A phase counter that advances only in steps lets one packet issue every
+PACKET_PERIOD steps, and none while stalled. CTRL.enable does not gate the
+gatherer, because it stops only dispatches.
 
 A push into a ready queue is always accepted. The lane unit guarantees that
 its rays in TRAVERSING (queued, in the pipeline or in miss entries) never
@@ -673,10 +833,12 @@ exceed QUEUE_PLACES, so a returning frame never waits for a place.
 Flow control and deadlock freedom
 =================================
 
-The stall register rises when the leaf buffer or a lane's frame buffer
-passes its high-water mark. Each buffer absorbs every entry that is already
-past the tiles' enables when the stall rises. The unit is free of deadlock
-because of these rules:
+Only the leaf buffers raise the stall. The stall request rises when the
+leaf claims of any lane reach their high-water mark, and each leaf buffer
+absorbs every leaf that is already past the tiles' enables or in the lane
+logic when the stall rises (see Buffers and skid). A lane's frame buffer is
+only its capture register, which never backs up, and the done buffer never
+raises the stall. The unit is free of deadlock because of these rules:
 
 - A lane's ready queue holds a place for each of its rays in TRAVERSING, so
   a returning frame never waits on the queue.
@@ -688,8 +850,8 @@ because of these rules:
 - The ray write channel and the ray table's write port are outside the
   stall, so an update's write completes while the unit is stalled.
 - A resume waits for a queue place and for the stall to be low, and
-  resumes in flight count in the leaf buffer's headroom like frames past
-  the tiles' enables.
+  resumes in flight count in the leaf claims like frames past the tiles'
+  enables.
 - While stalled the gatherer issues nothing, and a miss entry keeps its
   rays until the fill. The fill path is outside the stall.
 - An ending ray waits in END_PENDING until the done buffer has a place. The
@@ -725,9 +887,23 @@ Clocks, resets and modes
 The clocks are asynchronous. Settings cross from ``hclk`` to ``clk``, and
 status and counters back, through four-phase request and acknowledge
 handshakes (level request, level acknowledge) with held data, built from
-the two-flop synchronizer ``rtu_sync``. Both crossings recover by
-themselves when either side is reset alone. Clock gates are ICG cells
-behind ``rtu_clock_gate``, with their test enable on ``scan_en``.
+the two-flop synchronizer ``rtu_sync``. Clock gates are ICG cells behind
+``rtu_clock_gate``, with their test enable on ``scan_en``.
+
+A round of a crossing runs as follows. The source loads its held register
+and raises the request on the same edge. The destination sees the request
+through its synchronizer, takes the held data and raises the acknowledge.
+The source sees the acknowledge and lowers the request, the destination
+sees the request low and lowers the acknowledge, and the source starts the
+next round once it sees the acknowledge low.
+
+Both crossings recover by themselves when either side is reset alone. A
+source in reset drops its request at the first edge in reset, the
+destination finishes the broken round, and after the release the source
+waits for the acknowledge to be low before it starts again. A destination
+in reset forces its acknowledge low and clears its registers. After the
+release it acknowledges a request that is already up without taking its
+data, which may be as old as the reset, and takes the next fresh round.
 
 ``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each
 is asserted asynchronously and released through ``rtu_reset_sync``, and
@@ -744,8 +920,11 @@ tile has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), and the top
 has sixteen (``scan_in[15:0]``, ``scan_out[15:0]``), which thread the tile
 chains and the top's own flops. ASAP7's scan flop has only an inverted
 output, so the value inverts at every flop along a chain, and the shift
-test expects that. The assignment of tile chains and top flops to the
-sixteen top chains, and the chain lengths, are set at scan insertion.
+test expects that. The tile's eight chains hold about 680 flops each. Top
+chains 0 to 14 are in the compute domain and thread the 64 tile chains and
+the top's own compute flops, and chain 15 holds the fabric flops. In the
+functional constraints ``scan_en`` is held at 0 by case analysis, and the
+shift constraints hold it at 1.
 
 
 Floorplan
@@ -755,9 +934,10 @@ The die is 1.3 wide for 1 high. The tiles stand in two rows of four with
 the top's band between them across the full width. Tiles 0 to 3 form the
 north row (orientation N, pins on their south edge) and tiles 4 to 7 the
 south row (orientation FS, pins on their north edge), so every tile's pins
-face the band. Neighbouring tiles in a row are at most 12 um apart, and we
-plan 10 um. The band is the top's own region, not a channel. A ring of
-about 8 um around the die holds the port buffers.
+face the band. Neighbouring tiles in a row may be at most 12 um apart, and
+the placed channels are 10 um. The band is the top's own region, not a
+channel. A ring of 8 um around the die holds the port buffers. The
+outline's figures are derived in Cell count and outline below.
 
 .. list-table::
    :header-rows: 1
@@ -788,11 +968,11 @@ about 8 um around the die holds the port buffers.
      - AHB, clock, reset and scan pins on the south edge
 
 The L1 port (292 pins) sits on the north edge on M7 at two-track spacing.
-At the M7 pitch of 64 nm that takes 292 × 0.128 um = 37 um, so the pins
-span about 40 um centred on the channel between tiles 1 and 2 and their
-wires run over those tiles on M7 (review finding R12). The south-edge pins
-(130 of them) are spread the same way over tiles 5 and 6 around the channel
-between them. The ray ports (342 pins) are on the west edge and the leaf
+At the M7 pitch of 64 nm that takes 292 × 0.128 um = 37 um, centred on the
+channel between tiles 1 and 2, and their wires run over those tiles on M7
+(review finding R12). The south-edge pins (130 of them) are spread the same
+way within 100 um either side of the die centre, over tiles 5 and 6. The
+ray ports (342 pins) are on the west edge and the leaf
 port (66 pins) on the east edge.
 
 Tiles route signals on M2 to M5 and keep their power grid on M1, M2 and
@@ -821,6 +1001,15 @@ insertion delay fits the L1 output budget (review finding S6, derived
 below). The ICGs of the tile pipeline also see the clock before the flops
 they gate, and the stall's budget is shortened by that difference.
 
+The trees as placed do not meet this yet. The tile's clock latency after
+its placement (run r02) is 269 to 289 ps with 20 ps of skew, well above the
+tile's maximum insertion delay, which is derived in the section L1 output
+budget and insertion delay below. The top's placement (run r03) still uses
+the stock tree instead of the trunk. It gives 293 to 638 ps and 345 ps of
+skew, because the stock tree balances the clock-gate branches, SRAM pins
+and tile pins only coarsely. Both stand open until the trunk is built and
+the tile's tree is shortened.
+
 
 Sizes and margins
 =================
@@ -848,26 +1037,53 @@ TRAVERSING.
 Buffers and skid
 ----------------
 
-Each buffer whose fill raises the stall is sized by the same method.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-1. Count the cycles from the buffer passing its mark to the stall reaching
-   the tiles. The stall request register and the stall register give 2.
-2. Count the packets whose frames are past the tiles' enables and still
-   reach the buffer after that. These are the packets presented in those
-   2 cycles, one at PACKET_PERIOD = 2, plus those in the lane logic after
-   the frame capture, which is outside the stall.
-3. Multiply by the entries one packet can produce. A packet produces one
-   frame per lane (for a frame buffer) and up to eight leaves (for the
-   leaf buffer).
-4. Add the resumes in flight, each of which may produce one leaf.
-5. The skid is that sum with the port taken as blocked, and the high-water
-   mark is the capacity less the skid.
+   * - Buffer
+     - Places
+     - Raises the stall
+   * - dispatch
+     - 8 of 256 bits, shared by the lanes
+     - no
+   * - t_max input
+     - 2 at the port, then 2 in each lane
+     - no
+   * - frame
+     - the capture register of each lane
+     - no
+   * - leaf
+     - 4 in each lane, high-water mark 3
+     - yes
+   * - leaf output
+     - output register and one spare, round robin over the lanes
+     - no
+   * - done
+     - output register and one spare, round robin over the lanes
+     - no
 
-The leaf buffer's capacity is chosen so that one full packet of leaves,
-which the workload produces whenever a group of rays reaches a leaf
-together, does not raise the stall. The done buffer needs no skid because
-dones wait in END_PENDING. The capacities, marks and skids are set in the
-lane unit's RTL and will be listed here from it.
+Only the leaf buffers need a skid. A lane's leaf claims are the leaves in
+its buffer, plus the frames and resumes in stage 1 of its lane logic that
+may produce a leaf, plus the operations in stage 2 that may produce one.
+The lane's stall request is raised when its claims reach the mark, and the
+stall follows two cycles later (see Steps and the stall).
+
+Claims rise by at most one per cycle, because a frame and a resume never
+enter stage 1 in the same cycle. A resume entering in cycle *t* needs
+claims below the mark in cycle *t*\ −1, so it takes the claims at most to
+the mark. A frame captured at the end of cycle *t*\ −1 needs the stall low
+in that cycle, that is claims below the mark in cycle *t*\ −3, and a lane's
+frames are at least two cycles apart, so the claims in cycle *t* are at
+most the mark plus one. The skid is thus one place, and four places hold
+the mark plus the skid. A group of rays that reaches its leaves together
+puts one leaf into each lane's buffer and does not raise the stall.
+
+The frame capture register never backs up, because the lane logic after it
+runs outside the stall and stage 1 always takes a captured frame first. The
+done buffer needs no headroom, since a report is taken from an
+END_PENDING ray only while the spare is empty. The ray simply stays in
+END_PENDING until then, so the done buffer never raises the stall.
 
 Budgets across the levels
 -------------------------
@@ -923,7 +1139,8 @@ The L1 samples the unit's outputs 578 ps before the next edge, and 27 ps go
 to uncertainty, so 888.9 − 578 − 27 = 284 ps from the edge at the ``clk``
 pin must hold the insertion delay to the output registers, their
 clock-to-Q, the wire to the north pins and the port buffer (review finding
-S6). Planning figures at SS, to be confirmed at the first placement, are:
+S6). The planning figures at SS are given below. They are not confirmed
+yet, because the top's placement (run r03) has no trunk.
 
 .. list-table::
    :header-rows: 1
@@ -974,13 +1191,16 @@ analysis counts its ray table and its standard cells. The top's analysis
 counts the four node cache macros (12 mW), the sixteen stack macros
 (16 mW), its own standard cells and each of the eight tiles at the tile's
 full-load power from the tile's own sign-off run (review finding S5).
-Those power figures are set at the first sign-off of each level.
+Power and IR drop have not been run yet at either level, since the
+placements of runs r02 and r03 stop before them.
 
 Cells, threshold voltages and power
 -----------------------------------
 
 SLVT cells are at most 28% of all placed cells, LVT otherwise. Each level
-is held to 28% on its own, which keeps the whole macro within it.
+is held to 28% on its own, which keeps the whole macro within it. After
+placement the SLVT share is 3.9% in the tile (run r02) and 20.4% in the top
+(run r03).
 
 Clock skew across all tiles and the top is within 100 ps, and within 40 ps
 on the cross-level paths above.
@@ -989,63 +1209,132 @@ Standard-cell power while stalled with packets held is at most 15% of full
 load on the sustained workload. During a stall every tile's pipeline and
 the top's packet path are clock-gated, so what remains is leakage, the
 clock tree up to the gates and the lane logic that runs outside the stall.
-The measured figure is set from the first power run.
+This figure has not been measured yet.
 
 Cell count and outline
 ----------------------
 
-The estimates are 25,000 cells per tile and 16,000 in the top's own logic,
-216,000 placed in all. CHILD_TESTERS is set after the first synthesis to
-bring the placed count nearest 216,000, counting the hold buffers, clock
-tree and repair that placement adds (review finding R2). The throughput
-goal is 90% of the peak for that setting, 3.6 at four testers.
+CHILD_TESTERS was to be set after the first synthesis to bring the placed
+count nearest its estimate in the table below, counting the hold buffers,
+clock tree and repair that placement adds (review finding R2). The
+throughput goal is 90% of the peak for that setting (see Workload and
+throughput).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 28 16
 
    * - Figure
      - Estimate
      - Measured
-   * - cells per tile
+     - Run
+   * - cells per tile, synthesized
      - 25,000
-     - from the first synthesis
-   * - cells in the top's own logic
+     - 34,890
+     - r01
+   * - cells per tile, placed
+     -
+     - 37,474 (5,437 registers)
+     - r02
+   * - top's own logic, synthesized
      - 16,000
-     - from the first synthesis
+     - 83,099
+     - r01
+   * - top's own logic, placed
+     -
+     - 116,369
+     - r03
    * - placed cells in all
      - 216,000
-     - from the first placement
-   * - tile outline at 58% utilization
-     - 91 x 101 um
-     - from the first synthesis
+     - 416,161
+     - r02, r03
+   * - tile outline
+     - 91 x 101 um at 58%
+     - 105.57 x 116.91 um at 58.7%
+     - r02
+   * - band height
+     - about 100 um
+     - 110.63 um
+     - r03
    * - die outline (1.3:1)
      - 408 x 314 um
-     - fixed at RTL freeze
+     - 468.29 x 360.45 um
+     - r03
 
-The first cut takes 25,000 cells of about 0.15 um² each and the ray table
-at 58% utilization for the tile, a band of about 100 um and the 8 um ring.
-The width is four tiles, three channels and the ring, and the height two
-tiles, the band and the ring. The outline is fixed at RTL freeze from the
-first synthesis.
+Inside the top's own logic, synthesized unit by unit, the lane unit comes to
+about 36,000 cells and the packet unit to about 25,000. The size comes from
+state that the architecture fixes: the per-ray state of 512 rays, eight
+ready queues of 20 places with 23-bit node indices, the node capture and
+beat registers and eight lanes of stack logic. ASAP7's flip-flop has only an
+inverted output, so most registers cost a second cell.
+
+We keep CHILD_TESTERS at 4. The cell-count rule would point to 2, but only
+because the top's own logic came out five times its estimate. With two
+testers a tile synthesizes to 23,195 cells (run r01), and the total would
+still be some 316,000 placed cells, while the peak would drop to 2.0 tests
+per cycle and the goal could never be met. The tile supports two testers (it
+holds each beat for two steps, and packets are then four steps apart), but
+the top's issue pipeline is built for four. Three testers are refused,
+because PACKET_PERIOD would be 3 while the tile needs 4. The ID register
+reports the setting and the testbench prints it. The placed count stands
+open against its estimate, and the top's own logic is also above its sign-
+off cell ceiling.
+
+The first cut of the tile took 25,000 cells of about 0.15 um² each and the
+ray table. The tile outline now comes from the tile's placement. The die's
+width is four tiles, three channels and the ring on both sides. Its height
+is two tiles, the band and the ring, and the band takes the height that
+gives the die its aspect ratio. The outline is not frozen yet. It will be
+fixed at RTL freeze, and the top's size may still change before then.
 
 
 Workload and throughput
 =======================
 
-The sustained workload dispatches 512 rays as groups of eight, one ray per
-lane, in which the eight rays follow the same node path through the BVH.
-This coherence is what lets the gatherer form full packets, and the figure
+The sustained workload runs 64 groups of eight rays, where group *g* holds
+entry *g* of every lane. The eight rays of a group share their origin,
+inverse direction, t_max (1000.0) and root (node 0), so they follow one
+node path through the BVH. The intersection unit answers them identically
+after a fixed 12 cycles, which keeps them together, and it ends a ray at
+24 of every 256 leaves. The groups are independent. Each group starts on a
+sphere of radius 60 and aims at a random point within ±28 of the centre,
+and it is dispatched again once all eight of its rays are done. This
+coherence is what lets the gatherer form full packets, and the figure
 depends on it. Leaves of a group leave one per cycle and their updates come
 back spread over about eight cycles, which the gatherer's wait of 8 cycles
 covers.
 
+The scene has 768 boxes in a 60-unit cube. Its BVH has 169 nodes, with
+eight children at the root and four at each level below, all below index
+256, so no two nodes share a cache set. A ray visits about 15 nodes and
+reaches about 1.7 leaves.
+
 The figure ray_node_tests_per_cycle is the increase of the TESTS counter
 divided by the increase of the CYCLES counter over the steady state, both
 read over the AHB. Each ray in a hit packet is one ray-node test, so a full
-packet every two cycles gives 4.0. The goal is 3.6. The window is at least
-12,000 cycles, so the age of the counter copies (about 40 hclk cycles, or
-112 clk cycles) moves the figure by less than 1%.
+packet every two cycles gives 4.0. The steady window runs from 1409 ns to
+12534 ns, about 12,500 cycles, so the age of the counter copies (interface
+specification, section Clock-domain crossings) moves the figure by less
+than 1%. A stalled phase with ``leaf_ready`` low follows, from 12807 ns to
+14139 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Goal
+     - Measured
+     - Run
+   * - ray_node_tests_per_cycle
+     - 3.6
+     - 2.07
+     - r04
+
+The figure stands open. Eight dispatch places instead of two lifted it from
+1.75 (run r04), because a group is now taken in 8 cycles instead of 23, and
+rays of one group offered back to back now always form full packets. What
+limits it now is still under study.
 
 
 Verification
@@ -1092,9 +1381,10 @@ against the model.
    * - reset_traffic
      - each reset alone and both together in mid-traffic, at the minimum
        length, and a transfer in the first cycle after each reset
-   * - one more run, named with the testbench
-     - the AHB-Lite slave, its error response and the fabric reset in each
-       cycle of a crossing
+   * - registers
+     - the AHB-Lite slave's reset values and fields, its error response, a
+       moved BVH base, invalidates during traffic, enable cleared with rays
+       inside, and the fabric reset alone
 
 The project's own scripts cover what the sign-off command does not:
 
@@ -1104,7 +1394,7 @@ The project's own scripts cover what the sign-off command does not:
   after reset
 - flat timing across both levels at SS and FF for the beat, lane-enable
   and stall paths, with the 40 ps skew bound
-- the placed cell count against 216,000, the tiles' 58% utilization,
+- the placed cell count against its estimate, the tiles' 58% utilization,
   channel widths, pin sides, macro orientation, scan chains and routing
   layers
 - the SLVT share, skew across the levels, the tile's insertion delay, the
