@@ -1,7 +1,8 @@
-// Dispatch places: a new dispatch is checked against its slot's state in the cycle after it
-// arrives and is then dropped or claimed. A claimed place offers its root to its lane's frame
-// pipeline and, once the root is taken, its row to the lane's write channel one word at a time.
-// Each place frees itself after its fourth word, so two lanes can receive rows at once.
+// Dispatch places: a dispatch is captured from the port into an input register and, in the
+// next cycle, checked against its slot's state while it moves into the lowest free place. A
+// dropped dispatch leaves that place empty. A place offers its root to its lane's frame
+// pipeline and, once the root is taken, its row to the lane's write channel one word at a
+// time. Each place frees itself after its fourth word, so two lanes can receive rows at once.
 module rtu_dispatch_buffer
   import rtu_pkg::*;
 #(
@@ -40,47 +41,64 @@ module rtu_dispatch_buffer
   localparam int PLACE_BITS = (PLACES > 1) ? $clog2(PLACES) : 1;
 
   logic [PLACES-1:0]                 valid;
-  logic [PLACES-1:0]                 claimed;
   logic [PLACES-1:0]                 root_done;
   logic [PLACES-1:0]                 sending;
   logic [PLACES-1:0][1:0]            words_sent;
   logic [PLACES-1:0][SLOT_BITS-1:0]  slot;
   logic [PLACES-1:0][255:0]          row;
 
-  // Arrival into the lowest free place
+  // Input register
+  // The port is captured whenever disp_ready is high, so neither the clock gate nor the data
+  // flops see disp_valid. disp_ready is raised only when the register is empty or will move
+  // on in the same cycle.
   logic                  accept;
-  logic [PLACES-1:0]     arrive;
+  logic                  input_valid;
+  logic                  input_valid_next;
+  logic [255:0]          input_data;
+  logic                  input_clk;
+  logic                  move;
 
   assign accept = disp_valid && disp_ready;
+  assign move = input_valid && !(&valid);
+  assign input_valid_next = accept || (input_valid && !move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+    end
+  end
+
+  rtu_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(disp_ready),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= disp_data;
+  end
+
+  // Check of the slot and move into the lowest free place
+  // The place is written whether or not the slot is idle, which keeps the slot state out of
+  // the place enables; a dropped dispatch is simply not marked valid.
+  logic [PLACES-1:0]     arrive;
 
   always_comb begin
     arrive = '0;
     for (int place = PLACES - 1; place >= 0; place--) begin
       if (!valid[place]) begin
         arrive = '0;
-        arrive[place] = accept;
+        arrive[place] = move;
       end
     end
   end
 
-  // Check of the place that arrived last cycle
-  logic [PLACES-1:0]     pending;
-  logic [PLACE_BITS-1:0] pending_place;
-
-  assign pending = valid & ~claimed;
-
-  always_comb begin
-    pending_place = '0;
-    for (int place = PLACES - 1; place >= 0; place--) begin
-      if (pending[place]) begin
-        pending_place = PLACE_BITS'(place);
-      end
-    end
-  end
-
-  assign check_valid = |pending;
-  assign check_slot = slot[pending_place];
-  assign drop = check_valid && !check_idle;
+  assign check_valid = move;
+  assign check_slot = input_data[255:247];
+  assign drop = move && !check_idle;
 
   // Roots and row words per lane
   logic [LANES-1:0][PLACE_BITS-1:0] root_place;
@@ -93,7 +111,7 @@ module rtu_dispatch_buffer
       row_valid[lane] = 1'b0;
       row_place[lane] = '0;
       for (int place = PLACES - 1; place >= 0; place--) begin
-        if (valid[place] && claimed[place] && slot[place][8:6] == 3'(lane)) begin
+        if (valid[place] && slot[place][8:6] == 3'(lane)) begin
           if (!root_done[place]) begin
             root_valid[lane] = 1'b1;
             root_place[lane] = PLACE_BITS'(place);
@@ -114,40 +132,51 @@ module rtu_dispatch_buffer
   logic [PLACES-1:0] take_root;
   logic [PLACES-1:0] take_word;
   logic [PLACES-1:0] valid_next;
+  logic [PLACES-1:0] free_next;
+  logic              one_free;
+  logic              two_free;
 
   always_comb begin
     for (int place = 0; place < PLACES; place++) begin
       take_root[place] = root_take[slot[place][8:6]] && root_place[slot[place][8:6]] == PLACE_BITS'(place)
-                         && valid[place] && claimed[place] && !root_done[place];
+                         && valid[place] && !root_done[place];
       take_word[place] = row_take[slot[place][8:6]] && row_place[slot[place][8:6]] == PLACE_BITS'(place)
-                         && valid[place] && claimed[place] && root_done[place];
-      valid_next[place] = arrive[place]
-                          || (valid[place] && !(drop && pending_place == PLACE_BITS'(place))
-                              && !(take_word[place] && words_sent[place] == 2'd3));
+                         && valid[place] && root_done[place];
+      valid_next[place] = (arrive[place] && check_idle)
+                          || (valid[place] && !(take_word[place] && words_sent[place] == 2'd3));
+    end
+  end
+
+  // Free places after this edge
+  // A dispatch still in the input register needs one of them, so the port is opened only
+  // when one more is free.
+  assign free_next = ~valid_next;
+
+  always_comb begin
+    one_free = 1'b0;
+    two_free = 1'b0;
+    for (int place = 0; place < PLACES; place++) begin
+      two_free = two_free || (one_free && free_next[place]);
+      one_free = one_free || free_next[place];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      claimed <= '0;
       root_done <= '0;
       sending <= '0;
       words_sent <= '0;
       disp_ready <= 1'b0;
     end else begin
       valid <= valid_next;
-      disp_ready <= cfg_enable && !(&valid_next);
+      disp_ready <= cfg_enable && (input_valid_next ? two_free : one_free);
       for (int place = 0; place < PLACES; place++) begin
         if (arrive[place]) begin
-          claimed[place] <= 1'b0;
           root_done[place] <= 1'b0;
           sending[place] <= 1'b0;
           words_sent[place] <= 2'd0;
         end else begin
-          if (check_valid && check_idle && pending_place == PLACE_BITS'(place)) begin
-            claimed[place] <= 1'b1;
-          end
           if (take_root[place]) begin
             root_done[place] <= 1'b1;
           end
@@ -176,8 +205,8 @@ module rtu_dispatch_buffer
 
     always_ff @(posedge row_clk) begin
       if (arrive[place]) begin
-        place_slot <= disp_data[255:247];
-        place_row <= disp_data;
+        place_slot <= input_data[255:247];
+        place_row <= input_data;
       end else begin
         place_row <= {64'd0, place_row[255:64]};
       end
@@ -187,9 +216,9 @@ module rtu_dispatch_buffer
     assign row[place] = place_row;
   end
 
-  assign occupied = |valid;
+  assign occupied = input_valid || |valid;
 
-  // One place waits for its check at a time
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pending));
+  // The input register is never overwritten while it waits
+  assert property (@(posedge clk) disable iff (!rst_n) (disp_ready && input_valid) |-> move);
 
 endmodule

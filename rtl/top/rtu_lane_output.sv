@@ -1,5 +1,8 @@
-// Round-robin merge of the lanes' requests into one registered valid/ready port. A request is
-// taken only while the spare register is empty, so the take never waits on the port's ready.
+// Round-robin merge of the lanes' requests into one valid/ready port through a two-place
+// output buffer. The port shows the place under the read pointer, and a request is taken only
+// into the place under the write pointer while that place is empty. Both places and their
+// clock gates are loaded from registered state alone, so out_ready only moves the pointers
+// and the valid flops.
 module rtu_lane_output
   import rtu_pkg::*;
 #(
@@ -20,13 +23,12 @@ module rtu_lane_output
   logic [2:0]       index;
   logic             taking;
   logic [WIDTH-1:0] selected;
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             out_free;
-  logic             out_load;
-  logic             spare_load;
-  logic             out_clk;
-  logic             spare_clk;
+  logic [1:0]       place_valid;
+  logic [1:0]       place_valid_next;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic             read_pointer_next;
+  logic             sent;
 
   rtu_lane_picker #(
     .N(LANES)
@@ -39,7 +41,7 @@ module rtu_lane_output
     .index(index)
   );
 
-  assign taking = found && !spare_valid;
+  assign taking = found && !place_valid[write_pointer];
   assign selected = request_data[index];
 
   always_comb begin
@@ -47,45 +49,56 @@ module rtu_lane_output
     take[index] = taking;
   end
 
-  // Output register and spare
-  assign out_free = !out_valid || out_ready;
-  assign out_load = out_free && (spare_valid || taking);
-  assign spare_load = !out_free && taking;
+  // Pointers and valid flops
+  assign sent = out_valid && out_ready;
+  assign read_pointer_next = read_pointer ^ sent;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (out_free) begin
-        out_valid <= spare_valid || taking;
-        spare_valid <= 1'b0;
-      end else if (taking) begin
-        spare_valid <= 1'b1;
-      end
+  always_comb begin
+    for (int place = 0; place < 2; place++) begin
+      place_valid_next[place] = (taking && write_pointer == 1'(place))
+                                || (place_valid[place] && !(sent && read_pointer == 1'(place)));
     end
   end
 
-  rtu_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(out_load),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  rtu_clock_gate u_spare_gate (
-    .clk(clk),
-    .enable(spare_load),
-    .test_enable(scan_en),
-    .gated_clk(spare_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= spare_valid ? spare_data : selected;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      place_valid <= place_valid_next;
+      write_pointer <= write_pointer ^ taking;
+      read_pointer <= read_pointer_next;
+      out_valid <= place_valid_next[read_pointer_next];
+    end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= selected;
+  // Places
+  logic [WIDTH-1:0] place_data [2];
+
+  for (genvar place = 0; place < 2; place++) begin : g_place
+    logic place_clk;
+
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(taking && write_pointer == 1'(place)),
+      .test_enable(scan_en),
+      .gated_clk(place_clk)
+    );
+
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge place_clk) begin
+      value <= selected;
+    end
+
+    assign place_data[place] = value;
   end
+
+  assign out_data = place_data[read_pointer];
+
+  // The shown place holds while it waits
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid == place_valid[read_pointer]);
 
 endmodule
