@@ -1,11 +1,13 @@
 // Gatherer: eight lane ready queues and the two-step packet decision
 //
-// A decision takes two steps of the packet period. In the leader step we pick one lane head:
-// the head that has waited longest among those that have waited 8 cycles or more, or, when
-// no head has, the next lane with a queued ray in round-robin order. In the decision step
-// every queue compares that node with all its places, and the packet takes the first match
-// of each lane; it issues if it is full or its leader has waited 8 cycles, so a partial
-// packet of young rays waits for more rays while full packets of other nodes go ahead.
+// In every step we pick one lane head as leader: the head that has waited longest among those
+// that have waited 8 cycles or more at the head of their queue, or, when no head has, the next
+// lane with a queued ray in round-robin order. In the next step every queue compares that node
+// with all its places, and the packet takes the first match of each lane. It issues if it is
+// full or its leader has waited 8 cycles, so a partial packet of young rays waits for more
+// rays while full packets of other nodes go ahead. After a decision step that issued a packet,
+// gave way to a replay or found no free miss entry, the decision rests for PACKET_PERIOD - 1
+// steps.
 module rtu_gatherer
   import rtu_pkg::*;
 (
@@ -29,20 +31,27 @@ module rtu_gatherer
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(PACKET_PERIOD - 1);
 
   // Packet period
-  // Phase 0 is the leader step and phase 1 the decision step; phases count steps only.
-  logic [PHASE_BITS-1:0] phase;
+  // A leader chosen in the step of an issue may name a ray that has just left, which is why
+  // the decision rests in the step after an issue. A leader whose packet has to wait then costs
+  // one step, not a whole period.
+  logic [PHASE_BITS-1:0] rest;
   logic                  leader_step;
+  logic                  slot_used;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= '0;
+      rest <= '0;
     end else if (!stall) begin
-      phase <= (phase == LAST_PHASE) ? '0 : phase + 1'b1;
+      if (slot_used) begin
+        rest <= LAST_PHASE;
+      end else if (rest != '0) begin
+        rest <= rest - 1'b1;
+      end
     end
   end
 
-  assign leader_step = !stall && (phase == '0);
-  assign decision_step = !stall && (phase == PHASE_BITS'(1));
+  assign leader_step = !stall;
+  assign decision_step = !stall && (rest == '0);
 
   // Lane queues
   logic [LANES-1:0]                 head_valid;
@@ -147,6 +156,7 @@ module rtu_gatherer
 
   assign packet_ready = leader_valid && (leader_aged || (&match_any));
   assign gather_issue = decision_step && new_allowed && packet_ready;
+  assign slot_used = decision_step && (gather_issue || !new_allowed);
   assign remove = {LANES{gather_issue}} & match_any;
   assign gather_lanes = match_any;
   assign gather_entries = match_entry;

@@ -153,26 +153,33 @@ module rtu_lane
   );
 
   // Next resume
-  logic [63:0] resume_request;
-  logic        resume_found;
-  logic [5:0]  resume_index;
-  logic        resume_candidate;
-  logic [5:0]  resume_entry;
-  logic        resume_take;
+  // Waiting rays resume in the order their writes completed. Every lane sees the writes of a
+  // group of rays in the same order, so the group resumes together in all lanes. A round-robin
+  // choice over the 64 rays would split the group across lanes whenever the queue places are
+  // all taken and rays pile up waiting for them.
+  logic       resume_found;
+  logic [5:0] resume_next;
+  logic       resume_candidate;
+  logic [5:0] resume_entry;
+  logic       resume_take;
+  logic       resume_load;
 
-  for (genvar ray = 0; ray < 64; ray++) begin : g_request
-    assign resume_request[ray] = state[ray] == WAIT_RESUME;
-  end
+  assign resume_load = !resume_candidate && resume_found;
 
-  rtu_lane_group_picker #(
-    .N(64)
-  ) u_resume_picker (
+  rtu_lane_fifo #(
+    .WIDTH(6),
+    .DEPTH(64)
+  ) u_resume_order (
     .clk(clk),
     .rst_n(rst_n),
-    .request(resume_request),
-    .advance(!resume_candidate && resume_found),
-    .found(resume_found),
-    .index(resume_index)
+    .scan_en(scan_en),
+    .push(complete_valid),
+    .push_data(complete_entry),
+    .pop(resume_load),
+    .head_data(resume_next),
+    .not_empty(resume_found),
+    .ready(),
+    .count()
   );
 
   always_ff @(posedge clk) begin
@@ -181,9 +188,9 @@ module rtu_lane
       resume_entry <= '0;
     end else if (resume_take) begin
       resume_candidate <= 1'b0;
-    end else if (!resume_candidate) begin
-      resume_candidate <= resume_found;
-      resume_entry <= resume_index;
+    end else if (resume_load) begin
+      resume_candidate <= 1'b1;
+      resume_entry <= resume_next;
     end
   end
 

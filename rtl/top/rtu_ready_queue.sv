@@ -3,7 +3,7 @@
 // Places fill from place 0 upward, so place 0 is the lane's oldest ray. A decision compares
 // the leader's node with every place and hands out the first match; when the packet issues,
 // the places above the match move down by one. Instead of a stamp per place we keep one timer
-// per lane that counts the cycles since the queue last went from empty to one ray.
+// per lane that counts the cycles the current head has spent at the head.
 module rtu_ready_queue
   import rtu_pkg::*;
 (
@@ -143,14 +143,16 @@ module rtu_ready_queue
   end
 
   // Head timer
-  // A ray that moves up to the head keeps the running count, so a lone ray behind a long
-  // wait is not held for another 8 cycles. The count starts at 1 and stops at 16.
+  // The count restarts whenever a new ray reaches the head. Counting from the time the queue
+  // last became non-empty would age every head of a busy queue at once, and a young partial
+  // packet would then issue without waiting for the rest of its group. The count starts at 1
+  // and stops at 16.
   logic [4:0] head_timer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_timer <= 5'd1;
-    end else if (push_here[0] || (shift[0] && !valid_q[1])) begin
+    end else if (push_here[0] || shift[0]) begin
       head_timer <= 5'd1;
     end else if (valid_q[0] && !head_timer[4]) begin
       head_timer <= head_timer + 5'd1;
