@@ -25,7 +25,7 @@ module rtu_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h52540104;
   localparam int GROUPS = 64;
-  localparam int SPECIAL_CASES = 200;
+  localparam int SPECIAL_CASES = 206;
   localparam logic [22:0] SPECIAL_BASE = 23'h400;
 
   // Clocks and resets
@@ -186,6 +186,10 @@ module rtu_tb;
   int unsigned dones_by_status [4];
   int unsigned true_hits_checked;
   longint last_progress;
+
+  // Lanes of the leaves taken while a directed run watches the port's order
+  bit leaf_order_watch;
+  logic [2:0] leaf_lanes [$];
 
   // Dispatches waiting in the SM, and updates in the intersection unit
   logic [255:0] disp_queue [$];
@@ -445,6 +449,9 @@ module rtu_tb;
       if (leaf_valid && leaf_ready) begin
         slot = int'(leaf_data[8:0]);
         take_leaf(leaf_data);
+        if (leaf_order_watch) begin
+          leaf_lanes.push_back(leaf_data[8:6]);
+        end
         last_progress = cycle;
         update_queue.push_back({6'b0, leaf_answer(tags[slot], leaf_data[40:9], walkers[slot].ray[223:192],
                                                   end_per_256), leaf_data[8:0]});
@@ -861,6 +868,82 @@ module rtu_tb;
     node_memory[int'(root) + 48] = box_node(32'h33000 + 32'(root), 8'b0000_0001, 8'b0000_0001);
   endtask
 
+  // Leaf port order. Three groups of eight rays, one ray per lane in each, on a root whose only
+  // hit is a leaf, reach the leaf buffers while leaf_ready is low, so every lane holds leaves.
+  // Lanes holding leaves must then be served in turn: after lane a comes the first lane after
+  // a (cyclically) that still holds one, and the first leaf after the compute reset comes
+  // from the lowest lane holding one. Expects the unit idle and just out of the compute reset.
+  task automatic leaf_rotation();
+    logic [255:0] ray;
+    logic [31:0] tag;
+    int pending [8];
+    int previous;
+    int expected;
+    int waited;
+    string seen;
+    node_memory[32'h0e0] = box_node(32'h58000, 8'h01, 8'h01);
+    leaf_lanes.delete();
+    leaf_order_watch = 1'b1;
+    leaf_hold_low = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      pending[lane] = 0;
+    end
+    for (int group = 0; group < 3; group++) begin
+      ray = box_ray(32'(200 + group), 23'h0e0, 9'd0);
+      tag = new_tag();
+      for (int lane = 0; lane < 8; lane++) begin
+        ray[255:247] = slot_of(lane, 40 + group);
+        tags[slot_of(lane, 40 + group)] = tag;
+        enqueue(ray);
+        pending[lane]++;
+      end
+      while (dispatched < 8 * (group + 1)) @(posedge clk);
+      clocks(150);
+    end
+    clocks(300);
+    if (leaves != 0) begin
+      fail($sformatf("%0d leaves went out with leaf_ready low", leaves));
+    end
+
+    // Released one cycle in three, so the port also waits with every lane requesting
+    leaf_hold_low = 1'b0;
+    leaf_pattern_period = 3;
+    leaf_pattern_high = 1;
+    waited = 0;
+    while (leaf_lanes.size() < 24 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    leaf_pattern_period = 0;
+    drain();
+    leaf_order_watch = 1'b0;
+
+    seen = "";
+    foreach (leaf_lanes[position]) begin
+      seen = {seen, $sformatf(" %0d", leaf_lanes[position])};
+    end
+    $display("leaf port lanes:%s", seen);
+    if (leaf_lanes.size() != 24) begin
+      fail($sformatf("%0d of 24 leaves seen in the leaf order phase", leaf_lanes.size()));
+    end
+    previous = 7;
+    foreach (leaf_lanes[position]) begin
+      expected = previous;
+      for (int step = 1; step <= 8; step++) begin
+        if (pending[(previous + step) % 8] > 0 && expected == previous) begin
+          expected = (previous + step) % 8;
+        end
+      end
+      if (int'(leaf_lanes[position]) != expected) begin
+        fail($sformatf("leaf %0d of the order phase came from lane %0d, lane %0d was next in turn (lanes:%s)",
+                       position, leaf_lanes[position], expected, seen));
+        break;
+      end
+      pending[expected]--;
+      previous = expected;
+    end
+  endtask
+
   task automatic test_packets();
     logic [255:0] ray;
     logic [31:0] tests;
@@ -898,6 +981,12 @@ module rtu_tb;
     if (tests != 8 * packets) begin
       fail($sformatf("%0d tests in %0d packets: not every packet is full", tests, packets));
     end
+
+    // The order rule counts from the compute reset
+    reset_compute(48);
+    clocks(40);
+    leaf_rotation();
+    check_counters("leaf order");
   endtask
 
   // Four levels of two equal inner children fill the stack, then a node with two leaves or two
@@ -1497,6 +1586,7 @@ module rtu_tb;
     singles_running = 1'b0;
     true_hits_checked = 0;
     last_progress = 0;
+    leaf_order_watch = 1'b0;
     disp_valid = 1'b0;
     disp_data = '0;
     disp_current_drop = 1'b0;

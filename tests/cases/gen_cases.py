@@ -267,6 +267,51 @@ def special_cases(rng):
                 inverse[-1] = rng.choice([inf, ninf, fp32(0.0), denormal])
         tmax = rng.choice([inf, fp32(1e6), fp32(rng.uniform(0.0, 500.0))])
         cases.append((node, ray(origin, inverse, tmax)))
+    return cases + rounding_cases()
+
+
+def exact32(value):
+    bits = fp32(value)
+    assert fp32_value(bits) == value, value
+    return bits
+
+
+def rounding_cases():
+    # Directed cases at scale 1 (or 2^7 in x) with node origin 0, one child box, inverse
+    # directions of 1 unless noted. The interval ends are one ulp either side of the origin.
+    cases = []
+    one = fp32(1.0)
+    inf = 0x7f800000
+    zero = [fp32(0.0)] * 3
+
+    def one_box(low, high):
+        return make_node(zero, [127, 127, 127], 0, 0xff, [(low, high)] + [None] * 7, [[0, 0, 0]] + [None] * 7)
+
+    # Exact complement distances: q_hi - L_x is 2^-7 or 0.5 + 2^-7, a value whose 8-bit
+    # significand holds the complement's bit of weight 2^-7 and nothing below. The y plane
+    # enters one 8-bit ulp after the x slab is left, so any rounding up of the exact far
+    # distance turns this true miss into a hit.
+    ulp = 2.0 ** -17
+    for gap in (2.0 ** -7, 0.5 + 2.0 ** -7):
+        entry = gap + (2.0 ** -14 if gap < 0.5 else 2.0 ** -8)
+        node = one_box((0, 100, 0), (100, 255, 255))
+        origin = [exact32(100.0 - gap + ulp), exact32(100.0 - entry - ulp), fp32(50.0)]
+        cases.append((node, (origin, [one, one, one], inf)))
+
+    # Origins 2^16 and more below the node in x, where q - X carries out of the low byte of X.
+    # The first two carry in the near distance (through H, the second also into the top
+    # byte) and miss by t_max. The third carries in the far distance (through L) and hits.
+    node = one_box((10, 0, 0), (200, 255, 255))
+    for x in (-100096.0, -131072.0):
+        cases.append((node, ([exact32(x), fp32(50.0), fp32(50.0)], [one, one, one], fp32(1000.0))))
+    node = one_box((10, 0, 0), (255, 255, 255))
+    steep = fp32(4096.0)
+    cases.append((node, ([exact32(-100000.0), fp32(50.0), fp32(50.0)], [one, steep, steep], inf)))
+
+    # The same carry with the x axis scaled by 2^7 (exponent byte 120)
+    node = make_node(zero, [120, 127, 127], 0, 0xff, [((10, 0, 0), (200, 255, 255))] + [None] * 7,
+                     [[0, 0, 0]] + [None] * 7)
+    cases.append((node, ([exact32(-782.0), fp32(50.0), fp32(50.0)], [fp32(128.0), one, one], fp32(1000.0))))
     return cases
 
 
