@@ -12,4 +12,5 @@ r01    both       b9da6e8     synthesis      n/a       n/a         n/a      n/a 
 r02    rtu_tile   b9da6e8     placement      0         0           +12.5    not run   n/a   5,355      ``r02_placement.rst``
 r03    rtu_top    b9da6e8     placement      -395.8    -452.7      +1.0     not run   n/a   16,496     ``r02_placement.rst``
 r04    rtu_top    0093a7f     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r04_throughput.rst``
+r05    rtu_top    a8bd9f8     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r05_resume_order.rst``
 ====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
