@@ -225,7 +225,8 @@ module rtu_lane
   logic        result_finished;
   logic        result_overflow;
   logic [2:0]  result_depth;
-  logic [31:0] result_index;
+  logic [31:0] result_base;
+  logic [2:0]  result_child;
   logic        frame_check_valid;
   logic        depth_valid;
 
@@ -255,7 +256,8 @@ module rtu_lane
     .result_finished(result_finished),
     .result_overflow(result_overflow),
     .result_depth(result_depth),
-    .result_index(result_index),
+    .result_base(result_base),
+    .result_child(result_child),
     .depth_valid(depth_valid),
     .maybe_leaves(maybe_leaves),
     .frame_check_valid(frame_check_valid)
@@ -285,24 +287,32 @@ module rtu_lane
   end
 
   // Leaf buffer
+  // Places hold the child base and number, and the leaf index is summed at the head.
+  logic [40:0] leaf_head;
+
   rtu_lane_fifo #(
-    .WIDTH(38),
+    .WIDTH(41),
     .DEPTH(LEAF_PLACES)
   ) u_leaf_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(result_valid && result_leaf),
-    .push_data({result_index, result_entry}),
+    .push_data({result_base, result_child, result_entry}),
     .pop(leaf_pop),
-    .head_data(leaf_data),
+    .head_data(leaf_head),
     .not_empty(leaf_valid),
     .ready(),
     .count(leaf_count)
   );
 
+  assign leaf_data = {leaf_head[40:9] + 32'(leaf_head[8:6]), leaf_head[5:0]};
+
   // Queue push
-  logic push_clk;
+  // The node index is summed after the push registers (see the lane pipeline).
+  logic                 push_clk;
+  logic [NODE_BITS-1:0] q_push_base;
+  logic [2:0]           q_push_child;
 
   rtu_clock_gate u_push_gate (
     .clk(clk),
@@ -321,8 +331,11 @@ module rtu_lane
 
   always_ff @(posedge push_clk) begin
     q_push_entry <= result_entry;
-    q_push_node <= result_index[NODE_BITS-1:0];
+    q_push_base <= result_base[NODE_BITS-1:0];
+    q_push_child <= result_child;
   end
+
+  assign q_push_node = q_push_base + NODE_BITS'(q_push_child);
 
   // Next done report
   logic [63:0] end_request;

@@ -2,6 +2,7 @@
 module rtu_lane_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
+  parameter bit WRITE_WHEN_READY = 1'b0,
   localparam int COUNT_BITS = $clog2(DEPTH + 1),
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
@@ -46,12 +47,19 @@ module rtu_lane_fifo #(
   assign not_empty = count != '0;
 
   // Storage
+  // With WRITE_WHEN_READY the free place under the write pointer takes push_data in every
+  // cycle in which ready is high, and push only moves the pointer and the count. A port's valid
+  // then reaches no clock gate and no data enable, at the cost of clocking that place while idle.
+  logic place_write;
+
+  assign place_write = WRITE_WHEN_READY ? ready : push;
+
   for (genvar place = 0; place < DEPTH; place++) begin : g_place
     logic place_clk;
 
     rtu_clock_gate u_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER_BITS'(place)),
+      .enable(place_write && write_pointer == POINTER_BITS'(place)),
       .test_enable(scan_en),
       .gated_clk(place_clk)
     );
@@ -70,5 +78,9 @@ module rtu_lane_fifo #(
   // Never written when full, never read when empty
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+
+  if (WRITE_WHEN_READY) begin : g_push_check
+    assert property (@(posedge clk) disable iff (!rst_n) push |-> ready);
+  end
 
 endmodule

@@ -1,8 +1,9 @@
 // Frame processing of one lane in two stages. The first stage takes a captured frame, a new ray's
 // root or a resume (a frame always first), looks up the ray's stack depth, decides overflow and
 // issues the stack read of a pop. The second stage takes the read data straight from the macro,
-// writes the stack and hands on the child. The captured frame and the leaf mask hold still through
-// both stages because one lane sees at most one frame every PACKET_PERIOD steps.
+// writes the stack and hands on the child as a base and a child number. The captured frame and the
+// leaf mask hold still through both stages because one lane sees at most one frame every
+// PACKET_PERIOD steps.
 module rtu_lane_pipeline
   import rtu_pkg::*;
 (
@@ -39,7 +40,8 @@ module rtu_lane_pipeline
   output logic        result_finished,
   output logic        result_overflow,
   output logic [2:0]  result_depth,
-  output logic [31:0] result_index,
+  output logic [31:0] result_base,
+  output logic [2:0]  result_child,
 
   // Depth write of every operation in the second stage, a root's included
   output logic        depth_valid,
@@ -201,9 +203,7 @@ module rtu_lane_pipeline
   logic [63:0] pop_entry_data;
   logic [63:0] frame_entry_data;
   logic [63:0] root_entry_data;
-  logic [2:0]  child;
   logic        child_leaf;
-  logic [31:0] base;
 
   assign pop_count = read_data[COUNT_LOW +: 3];
   assign pop_keeps_entry = pop_count > 3'd1;
@@ -229,9 +229,11 @@ module rtu_lane_pipeline
 
   assign write_enable = r1_valid && (r1_read ? pop_keeps_entry : r1_push);
 
-  assign child = r1_read ? read_data[SLOT_LOW +: 3] : r1_child;
+  // The macro's clock-to-output leaves no room for the child index sum in this stage, so the
+  // base and the child number go on separately and are added after the next registers.
+  assign result_child = r1_read ? read_data[SLOT_LOW +: 3] : r1_child;
   assign child_leaf = r1_read ? read_data[FLAG_LOW] : r1_leaf;
-  assign base = r1_read ? read_data[31:0] : r0_frame[31:0];
+  assign result_base = r1_read ? read_data[31:0] : r0_frame[31:0];
 
   // Result
   assign result_valid = r1_valid && !r1_root;
@@ -240,7 +242,6 @@ module rtu_lane_pipeline
   assign result_leaf = (r1_read || r1_take) && child_leaf;
   assign result_finished = r1_finished;
   assign result_overflow = r1_overflow;
-  assign result_index = base + {29'd0, child};
 
   assign depth_valid = r1_valid;
 

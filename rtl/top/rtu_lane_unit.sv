@@ -105,6 +105,8 @@ module rtu_lane_unit
   );
 
   // t_max updates
+  // The buffer writes its free place whenever tmax_ready is high, so tmax_valid moves only
+  // the pointer and the count and never reaches the place's clock gate.
   logic                   update_valid;
   logic [41:0]            update;
   logic [LANES-1:0]       update_consumed;
@@ -112,7 +114,8 @@ module rtu_lane_unit
 
   rtu_lane_fifo #(
     .WIDTH(42),
-    .DEPTH(2)
+    .DEPTH(2),
+    .WRITE_WHEN_READY(1'b1)
   ) u_tmax_buffer (
     .clk(clk),
     .rst_n(rst_n),

@@ -2,8 +2,9 @@
 //
 // Places fill from place 0 upward, so place 0 is the lane's oldest ray. A decision compares
 // the leader's node with every place and hands out the first match; when the packet issues,
-// the places above the match move down by one. Instead of a stamp per place we keep one timer
-// per lane that counts the cycles the current head has spent at the head.
+// the places above the match move down by one in the next cycle, from registered match
+// prefixes. Instead of a stamp per place we keep one timer per lane that counts the cycles the
+// current head has spent at the head.
 module rtu_ready_queue
   import rtu_pkg::*;
 (
@@ -33,8 +34,10 @@ module rtu_ready_queue
   logic [NODE_BITS-1:0]  node_q [PLACES];
 
   // Queue clock
-  // The places change only on a push or on a decision step.
-  assign clock_enable = !rst_n || push_valid || decision_step;
+  // The places change only on a push, a decision step or the removal that follows an issue.
+  logic removal_pending;
+
+  assign clock_enable = !rst_n || push_valid || decision_step || removal_pending;
 
   rtu_clock_gate u_queue_gate (
     .clk(clk),
@@ -81,16 +84,30 @@ module rtu_ready_queue
     end
   end
 
-  // Removal and push
+  // Removal, one cycle after the decision
+  // Cutting the compare off the shift selects keeps the decision step short. The queue still
+  // holds the taken ray in that cycle, which is safe because the decision rests for at least
+  // one step after an issue, and the head outputs already show the queue after the removal.
+  logic [PLACES-1:0] removal_prefix;
   logic [PLACES-1:0] shift;
-  logic [PLACES-1:0] kept_valid;
-  logic [PLACES-1:0] push_here;
 
-  always_comb begin
-    for (int p = 0; p < PLACES; p++) begin
-      shift[p] = remove && match_prefix[p];
+  always_ff @(posedge queue_clk) begin
+    if (!rst_n) begin
+      removal_pending <= 1'b0;
+    end else begin
+      removal_pending <= remove;
     end
   end
+
+  always_ff @(posedge queue_clk) begin
+    removal_prefix <= match_prefix;
+  end
+
+  assign shift = {PLACES{removal_pending}} & removal_prefix;
+
+  // Push
+  logic [PLACES-1:0] kept_valid;
+  logic [PLACES-1:0] push_here;
 
   always_comb begin
     for (int p = 0; p < PLACES - 1; p++) begin
@@ -146,23 +163,29 @@ module rtu_ready_queue
   // The count restarts whenever a new ray reaches the head. Counting from the time the queue
   // last became non-empty would age every head of a busy queue at once, and a young partial
   // packet would then issue without waiting for the rest of its group. The count starts at 1
-  // and stops at 16.
+  // and stops at 16. A ray that moves up by a removal is shown as head with age 1 in the
+  // cycle of the removal, so it continues at 2.
   logic [4:0] head_timer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_timer <= 5'd1;
-    end else if (push_here[0] || shift[0]) begin
+    end else if (push_here[0]) begin
       head_timer <= 5'd1;
+    end else if (shift[0]) begin
+      head_timer <= 5'd2;
     end else if (valid_q[0] && !head_timer[4]) begin
       head_timer <= head_timer + 5'd1;
     end
   end
 
-  // Head
-  assign head_valid = valid_q[0];
-  assign head_node = node_q[0];
-  assign head_age = head_timer;
+  // Head, as it stands after a pending removal
+  assign head_valid = shift[0] ? valid_q[1] : valid_q[0];
+  assign head_node = shift[0] ? node_q[1] : node_q[0];
+  assign head_age = shift[0] ? 5'd1 : head_timer;
   assign full = valid_q[PLACES-1];
+
+  // A decision never sees a queue with a removal still pending
+  assert property (@(posedge clk) disable iff (!rst_n) removal_pending |-> !decision_step);
 
 endmodule
