@@ -366,8 +366,17 @@ Leaf out
 
 A ray has at most one leaf outstanding. Its leaves appear in the order of
 its traversal, which depends only on its own inputs, the BVH and its t_max
-updates, never on other rays or timing. Leaves of different rays may
-appear in any order.
+updates, never on other rays or timing. The port can send one leaf in every
+cycle.
+
+Between lanes the port takes leaves round robin. After a leaf of lane *a*,
+the next leaf comes from the first lane after *a*, in the order *a*\ +1 to
+7 and then 0 to *a*, that holds a leaf ready to send. After the compute
+reset the search starts at lane 0. A lane holding a leaf therefore waits for
+at most seven leaves of other lanes. Beyond this rule the order of leaves
+of different rays depends on timing. For example, if just after a leaf of
+lane 5 only lanes 1, 4 and 6 hold a leaf each, the next three leaves come
+from lanes 6, 1 and 4.
 
 
 Ray done
@@ -389,7 +398,9 @@ Ray done
      - zero
 
 A ray with status 1 returned no leaf after the node that overflowed, and
-the SM traces it by other means. The slot is idle, and can take a new
+the SM traces it by other means. The done port takes reports from the lanes
+by the same round-robin rule as the leaf port (see Leaf out), and it can
+send one report in every cycle. The slot is idle, and can take a new
 dispatch, once its done transfer has taken place.
 
 

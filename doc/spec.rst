@@ -244,12 +244,13 @@ beat 0 is presented in cycle 2 (step *b*).
      - leader chosen among the lane heads
      -
    * - −1
-     - leader's node compared with every queued ray, packet decided, its
-       rays removed from the queues
+     - leader's node compared with every queued ray, packet decided, match
+       prefixes and removal flags registered
      -
    * - 0
      - ``pkt_read`` and ``pkt_entry`` presented, words 0 and 1 read, valid
-       bit sampled, rays copied into the packet's miss entry
+       bit sampled, rays copied into the packet's miss entry, packet's rays
+       removed from the queues at the end of the cycle
      - ``pkt_entry`` registered
    * - 1
      - words 2 and 3 read, tag and both valid samples checked, beat 0
@@ -358,6 +359,14 @@ pop, issues the stack read. Stage 2 takes the read data straight from the
 macro, writes the stack and produces the child, the new depth and the new
 state. A read never meets a write of its own row (the RTL asserts this), so
 the stack needs no bypass.
+
+Stage 2 hands on the child as its base and its child number and does not
+add them, which keeps the adder off the path from the stack macro's read.
+For an inner child the queue push registers the low 23 bits of the base and
+the 3-bit child number, and ``q_push_node`` is their sum after those
+registers. A leaf buffer place holds the base and the child number (41 bits
+with the entry), and the 32-bit leaf index is summed at the head of the
+buffer, ahead of the leaf port's output buffer.
 
 
 Child test arithmetic
@@ -570,16 +579,18 @@ stored inverted, with one clock gate per ray.
 
 A ray reaches WAIT_RESUME only once its ray table write is complete. It
 resumes when the unit is not stalled and its lane's ready queue has a free
-place, and a resume is a pop. Each lane keeps one registered resume
-candidate, picked among its WAIT_RESUME rays round robin over groups of
-eight entries and lowest first inside a group. The candidate enters the
-lane logic's stage 1 only in a cycle with no frame and no root, with
-``stall`` and the stall request both low, with the lane's leaf claims below
-their mark (see Buffers and skid) and with fewer than QUEUE_PLACES rays of
-the lane in TRAVERSING. Every ray that ends passes through END_PENDING, and
-the slot becomes
-IDLE only when its done report is written into the done buffer (review
-finding S1).
+place, and a resume is a pop. Each lane has a resume FIFO of 64 places. A
+ray is pushed into it when its write completes and it enters WAIT_RESUME,
+and the FIFO's head is popped into the lane's registered resume candidate
+whenever the candidate is empty. Rays thus resume in the order in which
+their writes completed. Every lane sees the writes of a group of rays in
+the same order, so the lanes resume a group's rays in the same order too.
+The candidate enters the lane logic's stage 1 only in a cycle with no frame
+and no root, with ``stall`` and the stall request both low, with the lane's
+leaf claims below their mark (see Buffers and skid) and with fewer than
+QUEUE_PLACES rays of the lane in TRAVERSING. Every ray that ends passes
+through END_PENDING, and the slot becomes IDLE only when its done report is
+written into the done buffer (review finding S1).
 
 .. list-table::
    :header-rows: 1
@@ -728,14 +739,15 @@ back. A countdown of ROW_WRITE_CYCLES or TMAX_WRITE_CYCLES holds the next
 transfer until the previous one is complete, and the completion moves the
 ray from WAIT_WRITE to WAIT_RESUME one cycle later through a register.
 
-A dispatch goes into the lowest free dispatch place (see Buffers and skid
-for their number). In the cycle after it
-arrives it is checked against its slot's state and then dropped or
-claimed. A claimed place first offers its root to its lane's pipeline and,
-once the root is taken, its row to the lane's write channel one word at a
-time. The place frees after its fourth word. Eight rays for eight lanes
-are therefore taken one per cycle, which keeps a group of rays within the
-gatherer's wait.
+A dispatch is first captured in a 256-bit input register. In the next cycle
+its slot's state is checked straight from that register while the dispatch
+moves into the lowest free place of eight (see Buffers and skid). A dropped
+dispatch is not marked valid in its place, so the place stays free. A
+claimed place first offers its root to its lane's pipeline and, once the
+root is taken, its row to the lane's write channel one word at a time. The
+place frees after its fourth word. Eight rays for eight lanes are therefore
+taken one per cycle, which keeps a group of rays within the gatherer's
+wait.
 
 
 Node cache
@@ -806,24 +818,37 @@ packet may wait up to 8 cycles for more rays, which covers the
 one-ray-per-cycle spread of the dispatch, leaf and t_max ports (review
 finding R1).
 
-The policy works in two steps, one cycle apart.
+A leader is chosen in every step and decided on in the next.
 
 1. Leader choice. Each lane head has an age, the number of cycles since
-   the lane's queue last went from empty to one ray. It starts at 1 and
-   saturates at 16, and a ray that moves up to the head keeps the running
-   count. If any head is 8 or older, the oldest head leads. Otherwise the
-   leader is the next lane with a queued ray in round-robin order from a
-   pointer, and the pointer then moves to the leader's lane plus one.
+   that ray became the head of its queue. It starts at 1, saturates at 16
+   and restarts for every new head, also for a ray that moves up when the
+   head leaves. If any head is 8 or older, the oldest head leads, with
+   ties broken in round-robin order. Otherwise the leader is the next lane
+   with a queued ray in round-robin order from a pointer. After every choice
+   the pointer moves to the leader's lane plus one.
 2. Decision. If a miss entry is ready to replay, the replay issues and
    nothing is taken from the queues. Otherwise the leader's node is
    compared with all 160 places and the oldest match of each lane is
    taken. The packet issues if a miss entry is free and the packet is
    either full (eight lanes) or led by a head of age 8 or more. Otherwise
-   nothing issues, and the next decision comes one period later.
+   nothing issues.
 
-A phase counter that advances only in steps lets one packet issue every
-PACKET_PERIOD steps, and none while stalled. CTRL.enable does not gate the
-gatherer, because it stops only dispatches.
+After a decision step that issued a packet, gave way to a replay or found
+no free miss entry, decisions rest for PACKET_PERIOD − 1 steps. Packets
+are therefore at least PACKET_PERIOD steps apart, and a leader chosen in
+the step of an issue, which may name a ray that has just left, is never
+used. A partial packet that must wait costs only one step, because the next
+step decides on a fresh leader. Nothing is decided while stalled.
+CTRL.enable does not gate the gatherer, because it stops only dispatches.
+
+A packet's rays leave the queues one cycle after the decision. Each lane
+registers its match-prefix bits and a removal flag at the end of the
+decision step, and the places above the match shift down in the next cycle.
+Because decisions rest for at least one step after an issue, no decision
+sees a removal still pending, and the RTL asserts this. The head outputs
+already show the queue as it stands after the pending removal, so the ray
+that moves up is shown with age 1 in the removal cycle and continues at 2.
 
 A push into a ready queue is always accepted. The lane unit guarantees that
 its rays in TRAVERSING (queued, in the pipeline or in miss entries) never
@@ -961,7 +986,7 @@ outline's figures are derived in Cell count and outline below.
      - dispatch, done and t_max registers and buffers
      - ray ports on the west edge
    * - band east end
-     - leaf buffer and output registers
+     - leaf port's output buffer
      - leaf port on the east edge
    * - band south edge, centre
      - AHB slave, synchronizers, reset synchronizers, clock entry
@@ -1045,7 +1070,7 @@ Buffers and skid
      - Places
      - Raises the stall
    * - dispatch
-     - 8 of 256 bits, shared by the lanes
+     - an input register and 8 places of 256 bits, all shared by the lanes
      - no
    * - t_max input
      - 2 at the port, then 2 in each lane
@@ -1057,10 +1082,10 @@ Buffers and skid
      - 4 in each lane, high-water mark 3
      - yes
    * - leaf output
-     - output register and one spare, round robin over the lanes
+     - 2, taking from the lanes round robin
      - no
    * - done
-     - output register and one spare, round robin over the lanes
+     - 2, taking from the lanes round robin
      - no
 
 Only the leaf buffers need a skid. A lane's leaf claims are the leaves in
@@ -1082,8 +1107,36 @@ puts one leaf into each lane's buffer and does not raise the stall.
 The frame capture register never backs up, because the lane logic after it
 runs outside the stall and stage 1 always takes a captured frame first. The
 done buffer needs no headroom, since a report is taken from an
-END_PENDING ray only while the spare is empty. The ray simply stays in
-END_PENDING until then, so the done buffer never raises the stall.
+END_PENDING ray only while the output buffer has room for it. The ray simply
+stays in END_PENDING until then, so the done buffer never raises the stall.
+
+The leaf and done ports each end in a two-place output buffer. A request
+from the lanes is taken only into the place under the write pointer, and
+only while that place is empty. ``leaf_data`` and ``done_data`` come from
+the place under the read-pointer flop, and ``leaf_ready`` and
+``done_ready`` drive only the read pointer and the valid flops, never a
+place's clock gate. A transfer happens exactly at an edge where valid and
+ready are both high, and the two places let the port send in every cycle.
+
+The leaf output buffer takes from the lanes round robin. After a leaf of
+lane *a*, the next comes from the first lane after *a*, in the order
+*a*\ +1 to 7 and then 0 to *a*, that holds a leaf. After the compute reset
+the search starts at lane 0. A lane holding a leaf therefore waits for at
+most seven leaves of other lanes. The done output buffer takes from the
+lanes by the same rule.
+
+The dispatch input register's clock gate is enabled only by the
+``disp_ready`` flop. ``disp_ready`` is high when CTRL.enable is set and at
+least one of the eight places is free, or at least two while the input
+register holds a dispatch, because that dispatch takes a place in the next
+cycle. The register costs no latency, because the slot check reads it
+directly.
+
+The t_max input buffer at the port writes the place under its write pointer
+in every cycle in which its registered ready is high, whether or not an
+update arrives. ``tmax_valid`` and ``tmax_ready`` together only move the
+pointer and the count, which keeps ``tmax_valid`` off the places' clock
+gates.
 
 Budgets across the levels
 -------------------------
@@ -1328,13 +1381,16 @@ than 1%. A stalled phase with ``leaf_ready`` low follows, from 12807 ns to
      - Run
    * - ray_node_tests_per_cycle
      - 3.6
-     - 2.07
-     - r04
+     - 3.241
+     - r05
 
-The figure stands open. Eight dispatch places instead of two lifted it from
-1.75 (run r04), because a group is now taken in 8 cycles instead of 23, and
-rays of one group offered back to back now always form full packets. What
-limits it now is still under study.
+The figure stands open below its goal. Two changes lifted it from 2.074.
+Rays resume in the order their writes completed, so every lane resumes a
+group's rays in the same order (see Ray states). The gatherer decides in
+every step and restarts the head wait for each new head, so a partial
+packet of young rays waits for the rest of its group, and a packet that
+must wait costs one step (see Gatherer). What limits the figure now is
+still under study.
 
 
 Verification
@@ -1359,7 +1415,8 @@ against the model.
      - the sustained workload above, the throughput figure and the
        activity for power
    * - packets
-     - rays of one group arriving one per cycle form full packets
+     - rays of one group arriving one per cycle form full packets, and the
+       leaf port takes from the lanes in the round-robin order
    * - overflow
      - overflow with a leaf first and with an inner node first, then slot
        reuse and a stray t_max update
