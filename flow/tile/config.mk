@@ -51,3 +51,10 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 
 # Clock tree
 export CTS_ARGS =
+
+# SRAM clock: a buffer of its own beside the pin, tapped from a tree net within reach that brings the pin about 40 ps
+# ahead of the registers, which covers the macro's 50 ps hold and gives its read paths that time
+export SRAM_CLOCK_LEAD = fakeram7_64x256 40
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_PAD = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_REACH = 40

@@ -8,8 +8,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# The ray table's clock pin is joined after the tree, one buffer ahead of the registers, which covers its 50 ps
-# hold without buffer chains.
+# The ray table's clock pin comes off the net before the tree and gets a buffer of its own after it, a little ahead
+# of the registers around it, which covers its 50 ps hold without buffer chains.
 source flow/common/clock.tcl
 source flow/common/scan.tcl
 set block [ord::get_db_block]
@@ -18,7 +18,8 @@ set sram_clocks [hold_sram_clocks $block]
 # Clock tree on M5 wires
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
-tap_sram_clocks $block $sram_clocks
+tap_sram_clocks $block $sram_clocks $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_PAD) \
+  $::env(SRAM_CLOCK_REACH)
 set_propagated_clock [all_clocks]
 
 # Port budgets against the built tree

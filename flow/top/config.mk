@@ -59,6 +59,21 @@ export PLACE_DENSITY = 0.55
 # top's registers stay within the specification's 100 ps.
 export CTS_ARGS = -max_skew 40
 
+# SRAM clocks: a buffer of its own beside each macro's pins, tapped from a tree net within reach that brings the pins
+# ahead of the registers around them. The node cache leads by 40 ps, which covers its 50 ps hold and gives its read
+# paths that time. The stacks lead by 20 ps only, because their address and enable paths from the lane pipeline are
+# the longer ones and their inputs kept 37 ps of hold slack or more at a 40 ps lead. The buffer drives 50 fF of clock
+# pins on a stack, which took a BUFx4 over 90 ps with a slow edge; smaller pads ahead of it make up a lead too large.
+export SRAM_CLOCK_LEAD = fakeram7_256x256 40 fakeregfile_128x64 20
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_PAD = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_REACH = 40
+
+# Tile clock pins: buffers ahead of each until the pin's arrival and the tile's own insertion delay (271 ps on average at
+# the tile's placement) meet the mean latency of the top's registers
+export TILE_INSERTION_DELAY = 271
+export TILE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
 # Planned layers, held by the floorplan check
 export CORE_UTILIZATION = 0
 export ROUTING_LAYERS_PLANNED = M2 M7

@@ -8,8 +8,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# The SRAM clock pins are joined after the tree, one buffer ahead of the registers, which covers their 50 ps
-# hold without buffer chains.
+# The SRAM clock pins come off the net before the tree and get buffers of their own after it, a little ahead of the
+# registers around them. The tile clock pins are then delayed to meet the top's registers with the tile's own tree.
 source flow/common/clock.tcl
 source flow/common/scan.tcl
 set block [ord::get_db_block]
@@ -18,7 +18,9 @@ set sram_clocks [hold_sram_clocks $block]
 # Clock tree on M6 wires, over the tiles
 set_wire_rc -clock -layer M6
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) {*}$::env(CTS_ARGS)
-tap_sram_clocks $block $sram_clocks
+tap_sram_clocks $block $sram_clocks $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_PAD) \
+  $::env(SRAM_CLOCK_REACH)
+balance_block_clocks $block rtu_tile $::env(TILE_INSERTION_DELAY) $::env(TILE_CLOCK_BUFFER) 3
 set_propagated_clock [all_clocks]
 
 # Port budgets against the built tree
