@@ -46,6 +46,7 @@ module rtu_dispatch_buffer
   logic [PLACES-1:0][1:0]            words_sent;
   logic [PLACES-1:0][SLOT_BITS-1:0]  slot;
   logic [PLACES-1:0][255:0]          row;
+  logic [PLACES-1:0][63:0]           next_word;
 
   // Input register
   // The port is captured whenever disp_ready is high, so neither the clock gate nor the data
@@ -55,11 +56,11 @@ module rtu_dispatch_buffer
   logic                  input_valid;
   logic                  input_valid_next;
   logic [255:0]          input_data;
-  logic                  input_clk;
   logic                  move;
+  logic [PLACES-1:0]     lowest_free;
 
   assign accept = disp_valid && disp_ready;
-  assign move = input_valid && !(&valid);
+  assign move = input_valid && |lowest_free;
   assign input_valid_next = accept || (input_valid && !move);
 
   always_ff @(posedge clk) begin
@@ -70,31 +71,34 @@ module rtu_dispatch_buffer
     end
   end
 
-  rtu_clock_gate u_input_gate (
-    .clk(clk),
-    .enable(disp_ready),
-    .test_enable(scan_en),
-    .gated_clk(input_clk)
-  );
+  // The register is split into 64-bit words with a gate each, so every gate sits near its
+  // flops and gets a later clock than one gate for all 256.
+  for (genvar word = 0; word < 4; word++) begin : g_input_word
+    logic word_clk;
 
-  always_ff @(posedge input_clk) begin
-    input_data <= disp_data;
+    rtu_clock_gate u_gate (
+      .clk(clk),
+      .enable(disp_ready),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge word_clk) begin
+      value <= disp_data[64 * word +: 64];
+    end
+
+    assign input_data[64 * word +: 64] = value;
   end
 
   // Check of the slot and move into the lowest free place
   // The place is written whether or not the slot is idle, which keeps the slot state out of
-  // the place enables; a dropped dispatch is simply not marked valid.
-  logic [PLACES-1:0]     arrive;
+  // the place enables; a dropped dispatch is simply not marked valid. The lowest free place
+  // is chosen at the edge before, so a place's clock gates see only two flops.
+  logic [PLACES-1:0] arrive;
 
-  always_comb begin
-    arrive = '0;
-    for (int place = PLACES - 1; place >= 0; place--) begin
-      if (!valid[place]) begin
-        arrive = '0;
-        arrive[place] = move;
-      end
-    end
-  end
+  assign arrive = input_valid ? lowest_free : '0;
 
   assign check_valid = move;
   assign check_slot = input_data[255:247];
@@ -124,7 +128,7 @@ module rtu_dispatch_buffer
       root_entry[lane] = slot[root_place[lane]][5:0];
       root_node[lane] = row[root_place[lane]][246:224];
       row_entry[lane] = slot[row_place[lane]][5:0];
-      row_word[lane] = row[row_place[lane]][63:0];
+      row_word[lane] = next_word[row_place[lane]];
     end
   end
 
@@ -135,6 +139,7 @@ module rtu_dispatch_buffer
   logic [PLACES-1:0] free_next;
   logic              one_free;
   logic              two_free;
+  logic [PLACES-1:0] lowest_free_next;
 
   always_comb begin
     for (int place = 0; place < PLACES; place++) begin
@@ -161,15 +166,27 @@ module rtu_dispatch_buffer
     end
   end
 
+  always_comb begin
+    lowest_free_next = '0;
+    for (int place = PLACES - 1; place >= 0; place--) begin
+      if (free_next[place]) begin
+        lowest_free_next = '0;
+        lowest_free_next[place] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      lowest_free <= PLACES'(1);
       root_done <= '0;
       sending <= '0;
       words_sent <= '0;
       disp_ready <= 1'b0;
     end else begin
       valid <= valid_next;
+      lowest_free <= lowest_free_next;
       disp_ready <= cfg_enable && (input_valid_next ? two_free : one_free);
       for (int place = 0; place < PLACES; place++) begin
         if (arrive[place]) begin
@@ -189,34 +206,48 @@ module rtu_dispatch_buffer
     end
   end
 
-  // Row data shifts down one word per word sent
+  // Places
+  // A row stays in its place and the word sent is picked by words_sent, so the places load
+  // only on arrival. Each place has a gate per 64-bit word, the slot going with the top word.
   for (genvar place = 0; place < PLACES; place++) begin : g_place
-    logic row_clk;
-
-    rtu_clock_gate u_gate (
-      .clk(clk),
-      .enable(arrive[place] || take_word[place]),
-      .test_enable(scan_en),
-      .gated_clk(row_clk)
-    );
-
     logic [SLOT_BITS-1:0] place_slot;
     logic [255:0]         place_row;
 
-    always_ff @(posedge row_clk) begin
-      if (arrive[place]) begin
-        place_slot <= input_data[255:247];
-        place_row <= input_data;
-      end else begin
-        place_row <= {64'd0, place_row[255:64]};
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      logic word_clk;
+
+      rtu_clock_gate u_gate (
+        .clk(clk),
+        .enable(arrive[place]),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      logic [63:0] value;
+
+      always_ff @(posedge word_clk) begin
+        value <= input_data[64 * word +: 64];
+      end
+
+      assign place_row[64 * word +: 64] = value;
+
+      if (word == 3) begin : g_slot
+        always_ff @(posedge word_clk) begin
+          place_slot <= input_data[255:247];
+        end
       end
     end
 
     assign slot[place] = place_slot;
     assign row[place] = place_row;
+    assign next_word[place] = place_row[64 * words_sent[place] +: 64];
   end
 
   assign occupied = input_valid || |valid;
+
+  // The registered choice is the lowest free place
+  assert property (@(posedge clk) disable iff (!rst_n)
+    lowest_free == (~valid & ~(~valid - PLACES'(1))));
 
   // The input register is never overwritten while it waits
   assert property (@(posedge clk) disable iff (!rst_n) (disp_ready && input_valid) |-> move);

@@ -4,7 +4,7 @@
 // one every PACKET_PERIOD steps. Each packet reads its node from the cache and broadcasts it
 // to the tiles in two beats; a miss parks the packet in a miss entry until the L1 fill, and
 // replays go ahead of new packets. The stall register here holds every packet-path register
-// of the top and the tiles.
+// of the top and the tiles; it is built as identical copies to share out its load.
 module rtu_packet_unit
   import rtu_pkg::*;
 (
@@ -18,6 +18,7 @@ module rtu_packet_unit
 
   input  logic                              stall_request,
   output logic                              stall,
+  output logic [LANES/2-1:0]                tile_stall,
 
   output logic [LANES-1:0]                  pkt_read,
   output logic [LANES-1:0][ENTRY_BITS-1:0]  pkt_entry,
@@ -47,15 +48,39 @@ module rtu_packet_unit
 );
 
   // Stall register
+  // The one stall register is built as identical copies, all loaded from stall_request on the
+  // same edge, so that no copy drives more than a share of the enables. Tiles i and i+4 share
+  // a copy placed between them, the packet side has one and the lane side (stall) has one.
+  logic packet_stall;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      packet_stall <= 1'b0;
       stall <= 1'b0;
     end else begin
+      packet_stall <= stall_request;
       stall <= stall_request;
     end
   end
 
-  assign ev_stall = stall;
+  for (genvar pair = 0; pair < LANES / 2; pair++) begin : g_pair
+    logic pair_stall;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_stall <= 1'b0;
+      end else begin
+        pair_stall <= stall_request;
+      end
+    end
+
+    assign tile_stall[pair] = pair_stall;
+  end
+
+  assign ev_stall = packet_stall;
+
+  // The copies never differ
+  assert property (@(posedge clk) stall == packet_stall && tile_stall == {(LANES / 2){packet_stall}});
 
   // Gatherer
   logic                             new_allowed;
@@ -74,7 +99,7 @@ module rtu_packet_unit
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .stall(stall),
+    .stall(packet_stall),
     .q_push_valid(q_push_valid),
     .q_push_entry(q_push_entry),
     .q_push_node(q_push_node),
@@ -115,7 +140,7 @@ module rtu_packet_unit
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .stall(stall),
+    .stall(packet_stall),
     .replay_go(replay_go),
     .replay_index(replay_index),
     .replay_node(replay_node),

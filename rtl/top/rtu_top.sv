@@ -66,6 +66,7 @@ module rtu_top
   logic                             ev_drop_disp;
   logic                             ev_drop_tmax;
   logic                             stall;
+  logic [LANES/2-1:0]               tile_stall;
   logic                             stall_request;
   logic [LANES-1:0]                 q_push_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0] q_push_entry;
@@ -134,6 +135,7 @@ module rtu_top
     .q_push_node(q_push_node),
     .stall_request(stall_request),
     .stall(stall),
+    .tile_stall(tile_stall),
     .pkt_read(pkt_read),
     .pkt_entry(pkt_entry),
     .beat_valid(beat_valid),
@@ -200,7 +202,7 @@ module rtu_top
     rtu_tile u_tile (
       .clk(clk),
       .rst_n(rst_tile_n),
-      .stall(stall),
+      .stall(tile_stall[lane % (LANES / 2)]),
       .pkt_read(pkt_read[lane]),
       .pkt_entry(pkt_entry[lane]),
       .beat_valid(beat_valid[lane]),
