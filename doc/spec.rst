@@ -198,7 +198,10 @@ Steps and the stall
 
 One stall register at the top (``stall``) drives every tile's pipeline
 enables and clock gates in the same cycle. There is no repeater flop on the
-way. A *step* is a cycle in which ``stall`` is 0.
+way. The register is built as identical copies that load the stall request
+on the same edge, one under each tile pair and two for the top's own
+enables, which keeps the fan-out of each copy short; an assertion holds the
+copies equal. A *step* is a cycle in which ``stall`` is 0.
 
 Every pipeline register of the packet path loads only at the end of a step.
 These are the top's issue, node read and beat registers, every tile
@@ -741,11 +744,14 @@ ray from WAIT_WRITE to WAIT_RESUME one cycle later through a register.
 
 A dispatch is first captured in a 256-bit input register. In the next cycle
 its slot's state is checked straight from that register while the dispatch
-moves into the lowest free place of eight (see Buffers and skid). A dropped
+moves into the lowest free place of eight, chosen one cycle earlier and
+held in a register (see Buffers and skid). A dropped
 dispatch is not marked valid in its place, so the place stays free. A
 claimed place first offers its root to its lane's pipeline and, once the
-root is taken, its row to the lane's write channel one word at a time. The
-place frees after its fourth word. Eight rays for eight lanes are therefore
+root is taken, its row to the lane's write channel one word at a time. A
+place does not shift as its words leave: a word counter selects the word.
+The place frees after its fourth word. The input register and each place
+are clock-gated in pieces of 64 flops whose enables come from registers. Eight rays for eight lanes are therefore
 taken one per cycle, which keeps a group of rays within the gatherer's
 wait.
 

@@ -14,4 +14,5 @@ r03    rtu_top    b9da6e8     placement      -395.8    -452.7      +1.0     not 
 r04    rtu_top    0093a7f     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r04_throughput.rst``
 r05    rtu_top    a8bd9f8     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r05_resume_order.rst``
 r06    rtu_top    3ff7ad5     placement      -297      -40.3       +2.9     not run   n/a   n/a        ``r06_clock_taps.rst``
+r07    rtu_top    ba213dd     placement      -138      -8.9        +1.9     not run   n/a   17,707     ``r07_top_paths.rst``
 ====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
