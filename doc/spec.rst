@@ -1449,7 +1449,17 @@ against the model.
        moved BVH base, invalidates during traffic, enable cleared with rays
        inside, and the fabric reset alone
 
-The project's own scripts cover what the sign-off command does not:
+The tile also has a bench of its own, which drives its pins as the top
+does. Its runs (arith, ranges, stalls, writes and reset, with seeds) test
+thousands of rays against nodes built at the exact point where a child
+flips between hit and miss, with every exponent range, the special values,
+stalls of every pattern, t_max updates at their earliest legal spacing and
+resets in mid-traffic, and check every frame against the model.
+
+The project's own scripts are to cover what the sign-off command does not.
+Of the list below, only the floorplan check (utilization, keep-outs, pin
+sides, macro orientation, scan chains and routing layers) is written and
+runs in CI; the others are not written yet:
 
 - a scan shift simulation through every chain, with the inversion at every
   flop
