@@ -25,7 +25,9 @@ module rtu_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h52540104;
   localparam int GROUPS = 64;
+  localparam int LANES = 8;
   localparam int SPECIAL_CASES = 206;
+  localparam int SPREAD_CASES = 18;
   localparam logic [22:0] SPECIAL_BASE = 23'h400;
 
   // Clocks and resets
@@ -154,6 +156,7 @@ module rtu_tb;
   // Intersection unit settings
   int leaf_ready_per_16;
   bit leaf_hold_low;
+  bit leaf_hold_high;
   int leaf_pattern_period;
   int leaf_pattern_high;
   bit serial_intersect;
@@ -492,6 +495,9 @@ module rtu_tb;
       ready_now = ($urandom_range(15, 0) < leaf_ready_per_16);
       if (leaf_pattern_period > 0) begin
         ready_now = (cycle % leaf_pattern_period) < leaf_pattern_high;
+      end
+      if (leaf_hold_high) begin
+        ready_now = 1'b1;
       end
       if (leaf_hold_low) begin
         ready_now = 1'b0;
@@ -872,8 +878,10 @@ module rtu_tb;
   // hit is a leaf, reach the leaf buffers while leaf_ready is low, so every lane holds leaves.
   // Lanes holding leaves must then be served in turn: after lane a comes the first lane after
   // a (cyclically) that still holds one, and the first leaf after the compute reset comes
-  // from the lowest lane holding one. Expects the unit idle and just out of the compute reset.
-  task automatic leaf_rotation();
+  // from the lowest lane holding one. Expects the unit idle and just out of the compute reset,
+  // with leaf_ready low since then. Before the rays go out, leaf_ready is raised for
+  // idle_ready cycles while no leaf is offered, which must move nothing in the port.
+  task automatic leaf_rotation(int idle_ready);
     logic [255:0] ray;
     logic [31:0] tag;
     int pending [8];
@@ -884,7 +892,13 @@ module rtu_tb;
     node_memory[32'h0e0] = box_node(32'h58000, 8'h01, 8'h01);
     leaf_lanes.delete();
     leaf_order_watch = 1'b1;
+    @(negedge clk);
+    leaf_hold_low = 1'b0;
+    leaf_hold_high = 1'b1;
+    repeat (idle_ready) @(negedge clk);
+    leaf_hold_high = 1'b0;
     leaf_hold_low = 1'b1;
+    clocks(4);
     for (int lane = 0; lane < 8; lane++) begin
       pending[lane] = 0;
     end
@@ -982,10 +996,12 @@ module rtu_tb;
       fail($sformatf("%0d tests in %0d packets: not every packet is full", tests, packets));
     end
 
-    // The order rule counts from the compute reset
+    // The order rule counts from the compute reset. leaf_ready stays low from the reset on, so
+    // the single idle cycle with leaf_ready high in the rotation is the only one.
+    leaf_hold_low = 1'b1;
     reset_compute(48);
     clocks(40);
-    leaf_rotation();
+    leaf_rotation(1);
     check_counters("leaf order");
   endtask
 
@@ -1276,12 +1292,12 @@ module rtu_tb;
   endtask
 
   task automatic test_fp_special();
-    logic [1023:0] nodes [0:SPECIAL_CASES-1];
-    logic [255:0] rays [0:SPECIAL_CASES-1];
+    logic [1023:0] nodes [0:SPECIAL_CASES+SPREAD_CASES-1];
+    logic [255:0] rays [0:SPECIAL_CASES+SPREAD_CASES-1];
     logic [255:0] ray;
     $readmemh("tests/cases/special_nodes.hex", nodes);
     $readmemh("tests/cases/special_rays.hex", rays);
-    for (int number = 0; number < SPECIAL_CASES; number++) begin
+    for (int number = 0; number < SPECIAL_CASES + SPREAD_CASES; number++) begin
       node_memory[int'(SPECIAL_BASE) + number] = nodes[number];
     end
     start();
@@ -1294,7 +1310,19 @@ module rtu_tb;
       enqueue(ray);
     end
     drain();
-    $display("FIGURE fp_cases %0d", SPECIAL_CASES);
+
+    // Rounding cases in every lane, each tile with its own offset and tester instances
+    for (int number = 0; number < SPREAD_CASES; number++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        ray = rays[SPECIAL_CASES + number];
+        ray[255:247] = slot_of(lane, number);
+        tags[int'(slot_of(lane, number))] = new_tag();
+        margin_check[int'(slot_of(lane, number))] = 1'b1;
+        enqueue(ray);
+      end
+    end
+    drain();
+    $display("FIGURE fp_cases %0d", SPECIAL_CASES + LANES * SPREAD_CASES);
     $display("FIGURE fp_true_hits %0d", true_hits_checked);
     if (true_hits_checked < 100) begin
       fail($sformatf("only %0d true hits among the floating-point cases", true_hits_checked));
@@ -1571,6 +1599,7 @@ module rtu_tb;
     trace = 1'b0;
     leaf_ready_per_16 = 16;
     leaf_hold_low = 1'b0;
+    leaf_hold_high = 1'b0;
     leaf_pattern_period = 0;
     leaf_pattern_high = 1;
     serial_intersect = 1'b0;

@@ -315,6 +315,30 @@ def rounding_cases():
     return cases
 
 
+def rotate(values, shift):
+    return [values[(axis - shift) % 3] for axis in range(3)]
+
+
+def spread_cases(directed):
+    # The directed cases once per axis rotation, with the one box copied into all eight
+    # children, so that every child tester and both interval ends of every axis meet them.
+    # The testbench sends each of these on every lane.
+    cases = []
+    for shift in range(3):
+        for node, (origin, inverse, tmax) in directed:
+            origin_bits = [(node >> (32 * axis)) & 0xffffffff for axis in range(3)]
+            exponents = [(node >> (96 + 8 * axis)) & 0xff for axis in range(3)]
+            box = (node >> box_base(0)) & ((1 << 48) - 1)
+            low = tuple((box >> (8 * axis)) & 0xff for axis in range(3))
+            high = tuple((box >> (24 + 8 * axis)) & 0xff for axis in range(3))
+            low = tuple(rotate(low, shift))
+            high = tuple(rotate(high, shift))
+            copied = make_node(rotate(origin_bits, shift), rotate(exponents, shift), 0, 0xff, [(low, high)] * 8,
+                               [[0, 0, 0]] * 8)
+            cases.append((copied, (rotate(origin, shift), rotate(inverse, shift), tmax)))
+    return cases
+
+
 def dispatch_word(origin, inverse, tmax, root):
     word = 0
     for axis in range(3):
@@ -332,6 +356,7 @@ def main():
             out.write('@%x\n%0256x\n' % (index, nodes[index]))
 
     cases = special_cases(rng)
+    cases += spread_cases(rounding_cases())
     with open(HERE / 'special_nodes.hex', 'w') as node_file, open(HERE / 'special_rays.hex', 'w') as ray_file:
         for number, (node, (origin, inverse, tmax)) in enumerate(cases):
             node = put(node, SPECIAL_LEAVES + 8 * number, 120, 32)
