@@ -150,8 +150,8 @@ proc beside_pin {iterm clearance} {
 }
 
 # After the tree: each SRAM gets a buffer of its own beside its clock pins, fed from a tree net of its own branch (the
-# same gate or port) close to the macro, so that its pins come in the lead of its kind (ps) ahead of the registers that
-# it reads from and writes to. Joining the macro pins straight to a tree net loaded a mid-level net with three macros
+# same gate or port) close to the macro, so that its pins are clocked earlier than the registers that it reads from
+# and writes to, by the margin set for its kind (ps). Joining the macro pins straight to a tree net loaded a mid-level net with three macros
 # and long wires, which made the macros and that net's registers 160 ps late.
 proc tap_sram_clocks {block pins leads buffer pad reach} {
   set um [$block getDbUnitsPerMicron]
