@@ -3,7 +3,7 @@ source flow/common/session.tcl
 open_stage $::env(RESULTS_DIR)/7_scan_stitch.def
 
 # Legal placement, scan enable and long nets buffered
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -skip_io
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design
 detailed_placement
