@@ -358,7 +358,11 @@ most one frame every PACKET_PERIOD steps.
 
 Stage 1 picks one operation, a frame first, then a new ray's root, then a
 resume. It looks up the ray's stack depth, decides overflow and, for a
-pop, issues the stack read. Stage 2 takes the read data straight from the
+pop, issues the stack read. A frame's depth is selected by the capture
+register alone. A resume brings the depth that was stored beside its entry
+in the lane's resume FIFO when its write completed, since the depth of a
+waiting ray no longer changes (the RTL asserts that the depth used equals
+the stored one). Neither path then holds two 64-way selects in a row. Stage 2 takes the read data straight from the
 macro, writes the stack and produces the child, the new depth and the new
 state. A read never meets a write of its own row (the RTL asserts this), so
 the stack needs no bypass.
@@ -368,8 +372,9 @@ add them, which keeps the adder off the path from the stack macro's read.
 For an inner child the queue push registers the low 23 bits of the base and
 the 3-bit child number, and ``q_push_node`` is their sum after those
 registers. A leaf buffer place holds the base and the child number (41 bits
-with the entry), and the 32-bit leaf index is summed at the head of the
-buffer, ahead of the leaf port's output buffer.
+with the entry), and so does the leaf port's output buffer. The 32-bit leaf
+index is summed between that buffer and the ``leaf_data`` pins, which keeps
+the adder off the round-robin merge of the lanes.
 
 
 Child test arithmetic
@@ -593,7 +598,9 @@ and no root, with ``stall`` and the stall request both low, with the lane's
 leaf claims below their mark (see Buffers and skid) and with fewer than
 QUEUE_PLACES rays of the lane in TRAVERSING. Every ray that ends passes
 through END_PENDING, and the slot becomes IDLE only when its done report is
-written into the done buffer (review finding S1).
+written into the done buffer (review finding S1). Each lane chooses its next
+END_PENDING ray in one cycle and reads that ray's status in the next, so the
+64-way choice and the 64-way status select sit in separate cycles.
 
 .. list-table::
    :header-rows: 1
@@ -742,15 +749,15 @@ back. A countdown of ROW_WRITE_CYCLES or TMAX_WRITE_CYCLES holds the next
 transfer until the previous one is complete, and the completion moves the
 ray from WAIT_WRITE to WAIT_RESUME one cycle later through a register.
 
-A dispatch is first captured in a 256-bit input register. In the next cycle
-its slot's state is checked straight from that register while the dispatch
-moves into the lowest free place of eight, chosen one cycle earlier and
+A dispatch is first captured in a two-place input buffer of 256 bits by the
+west pins. From the buffer's head its slot's state is checked while the
+dispatch moves into the lowest free place of eight, chosen one cycle earlier and
 held in a register (see Buffers and skid). A dropped
 dispatch is not marked valid in its place, so the place stays free. A
 claimed place first offers its root to its lane's pipeline and, once the
 root is taken, its row to the lane's write channel one word at a time. A
 place does not shift as its words leave: a word counter selects the word.
-The place frees after its fourth word. The input register and each place
+The place frees after its fourth word. The input buffer and each place
 are clock-gated in pieces of 64 flops whose enables come from registers. Eight rays for eight lanes are therefore
 taken one per cycle, which keeps a group of rays within the gatherer's
 wait.
@@ -1076,7 +1083,7 @@ Buffers and skid
      - Places
      - Raises the stall
    * - dispatch
-     - an input register and 8 places of 256 bits, all shared by the lanes
+     - a two-place input buffer and 8 places of 256 bits, all shared by the lanes
      - no
    * - t_max input
      - 2 at the port, then 2 in each lane
@@ -1131,12 +1138,11 @@ the search starts at lane 0. A lane holding a leaf therefore waits for at
 most seven leaves of other lanes. The done output buffer takes from the
 lanes by the same rule.
 
-The dispatch input register's clock gate is enabled only by the
-``disp_ready`` flop. ``disp_ready`` is high when CTRL.enable is set and at
-least one of the eight places is free, or at least two while the input
-register holds a dispatch, because that dispatch takes a place in the next
-cycle. The register costs no latency, because the slot check reads it
-directly.
+The dispatch input buffer writes the place under its write pointer in every
+cycle in which its registered ready is high. ``disp_ready`` is that ready
+and a registered copy of CTRL.enable, both flops by the west pins, so no
+signal from the lanes or the places reaches the port. The buffer costs no
+latency, because the slot check reads its head directly.
 
 The t_max input buffer at the port writes the place under its write pointer
 in every cycle in which its registered ready is high, whether or not an

@@ -50,20 +50,42 @@ module rtu_counters (
   end
 
   // Counters
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      counter_values <= '0;
-    end else begin
-      counter_values[0] <= counter_values[0] + {31'd0, drop_disp};
-      counter_values[1] <= counter_values[1] + {31'd0, drop_tmax};
-      counter_values[2] <= counter_values[2] + 32'd1;
-      counter_values[3] <= counter_values[3] + {28'd0, tests};
-      counter_values[4] <= counter_values[4] + {31'd0, packet};
-      counter_values[5] <= counter_values[5] + {31'd0, miss};
-      counter_values[6] <= counter_values[6] + {31'd0, stall};
-      counter_values[7] <= counter_values[7] + {31'd0, leaf};
-      counter_values[8] <= counter_values[8] + {31'd0, done};
+  // Each counter adds in two 16-bit halves. The upper half keeps its successor in a register
+  // and takes it when the lower half wraps, so no carry runs through all 32 bits in one cycle
+  // and the value is never seen half updated.
+  logic [8:0][3:0] increment;
+
+  assign increment[0] = {3'd0, drop_disp};
+  assign increment[1] = {3'd0, drop_tmax};
+  assign increment[2] = 4'd1;
+  assign increment[3] = tests;
+  assign increment[4] = {3'd0, packet};
+  assign increment[5] = {3'd0, miss};
+  assign increment[6] = {3'd0, stall};
+  assign increment[7] = {3'd0, leaf};
+  assign increment[8] = {3'd0, done};
+
+  for (genvar counter = 0; counter < 9; counter++) begin : g_counter
+    logic [31:0] value;
+    logic [16:0] low_sum;
+    logic [15:0] high_next;
+
+    assign low_sum = {1'b0, value[15:0]} + 17'(increment[counter]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        value <= '0;
+        high_next <= 16'd1;
+      end else begin
+        value[15:0] <= low_sum[15:0];
+        if (low_sum[16]) begin
+          value[31:16] <= high_next;
+          high_next <= high_next + 16'd1;
+        end
+      end
     end
+
+    assign counter_values[counter] = value;
   end
 
 endmodule

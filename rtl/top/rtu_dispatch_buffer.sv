@@ -1,5 +1,5 @@
-// Dispatch places: a dispatch is captured from the port into an input register and, in the
-// next cycle, checked against its slot's state while it moves into the lowest free place. A
+// Dispatch places: a dispatch is captured from the port into a two-place input buffer and,
+// once at its head, checked against its slot's state while it moves into the lowest free place. A
 // dropped dispatch leaves that place empty. A place offers its root to its lane's frame
 // pipeline and, once the root is taken, its row to the lane's write channel one word at a
 // time. Each place frees itself after its fourth word, so two lanes can receive rows at once.
@@ -48,48 +48,56 @@ module rtu_dispatch_buffer
   logic [PLACES-1:0][255:0]          row;
   logic [PLACES-1:0][63:0]           next_word;
 
-  // Input register
-  // The port is captured whenever disp_ready is high, so neither the clock gate nor the data
-  // flops see disp_valid. disp_ready is raised only when the register is empty or will move
-  // on in the same cycle.
+  // Input buffer
+  // Two places by the west pins take the port, and disp_ready comes from their own count and a
+  // local copy of the enable, so nothing from the lanes reaches the port. Each 64-bit word has a
+  // buffer of its own, so that every clock gate sits near its flops. The places are written
+  // whenever the buffer is ready, so disp_valid reaches no clock gate and no data flop.
   logic                  accept;
   logic                  input_valid;
-  logic                  input_valid_next;
+  logic                  input_ready;
+  logic                  port_enable;
   logic [255:0]          input_data;
   logic                  move;
   logic [PLACES-1:0]     lowest_free;
 
   assign accept = disp_valid && disp_ready;
   assign move = input_valid && |lowest_free;
-  assign input_valid_next = accept || (input_valid && !move);
+  assign disp_ready = input_ready && port_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      input_valid <= 1'b0;
+      port_enable <= 1'b0;
     end else begin
-      input_valid <= input_valid_next;
+      port_enable <= cfg_enable;
     end
   end
 
-  // The register is split into 64-bit words with a gate each, so every gate sits near its
-  // flops and gets a later clock than one gate for all 256.
   for (genvar word = 0; word < 4; word++) begin : g_input_word
-    logic word_clk;
+    logic word_valid;
+    logic word_ready;
 
-    rtu_clock_gate u_gate (
+    rtu_lane_fifo #(
+      .WIDTH(64),
+      .DEPTH(2),
+      .WRITE_WHEN_READY(1'b1)
+    ) u_input (
       .clk(clk),
-      .enable(disp_ready),
-      .test_enable(scan_en),
-      .gated_clk(word_clk)
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(accept),
+      .push_data(disp_data[64 * word +: 64]),
+      .pop(move),
+      .head_data(input_data[64 * word +: 64]),
+      .not_empty(word_valid),
+      .ready(word_ready),
+      .count()
     );
 
-    logic [63:0] value;
-
-    always_ff @(posedge word_clk) begin
-      value <= disp_data[64 * word +: 64];
+    if (word == 0) begin : g_control
+      assign input_valid = word_valid;
+      assign input_ready = word_ready;
     end
-
-    assign input_data[64 * word +: 64] = value;
   end
 
   // Check of the slot and move into the lowest free place
@@ -137,8 +145,6 @@ module rtu_dispatch_buffer
   logic [PLACES-1:0] take_word;
   logic [PLACES-1:0] valid_next;
   logic [PLACES-1:0] free_next;
-  logic              one_free;
-  logic              two_free;
   logic [PLACES-1:0] lowest_free_next;
 
   always_comb begin
@@ -152,19 +158,8 @@ module rtu_dispatch_buffer
     end
   end
 
-  // Free places after this edge
-  // A dispatch still in the input register needs one of them, so the port is opened only
-  // when one more is free.
+  // Lowest free place after this edge
   assign free_next = ~valid_next;
-
-  always_comb begin
-    one_free = 1'b0;
-    two_free = 1'b0;
-    for (int place = 0; place < PLACES; place++) begin
-      two_free = two_free || (one_free && free_next[place]);
-      one_free = one_free || free_next[place];
-    end
-  end
 
   always_comb begin
     lowest_free_next = '0;
@@ -183,11 +178,9 @@ module rtu_dispatch_buffer
       root_done <= '0;
       sending <= '0;
       words_sent <= '0;
-      disp_ready <= 1'b0;
     end else begin
       valid <= valid_next;
       lowest_free <= lowest_free_next;
-      disp_ready <= cfg_enable && (input_valid_next ? two_free : one_free);
       for (int place = 0; place < PLACES; place++) begin
         if (arrive[place]) begin
           root_done[place] <= 1'b0;
@@ -248,8 +241,5 @@ module rtu_dispatch_buffer
   // The registered choice is the lowest free place
   assert property (@(posedge clk) disable iff (!rst_n)
     lowest_free == (~valid & ~(~valid - PLACES'(1))));
-
-  // The input register is never overwritten while it waits
-  assert property (@(posedge clk) disable iff (!rst_n) (disp_ready && input_valid) |-> move);
 
 endmodule

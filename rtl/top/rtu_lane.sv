@@ -46,7 +46,7 @@ module rtu_lane
 
   // Leaf buffer head
   output logic        leaf_valid,
-  output logic [37:0] leaf_data,
+  output logic [40:0] leaf_data,
   input  logic        leaf_pop,
   output logic        leaf_claims_high,
 
@@ -107,13 +107,16 @@ module rtu_lane
   assign update_drop = update_valid && !update_waiting;
 
   // t_max writes waiting for the write channel
+  // The free place is written whenever the buffer has room, so the state select that accepts an
+  // update reaches only the pointer and the count.
   logic        buffered_update_valid;
   logic [37:0] buffered_update;
   logic        buffered_update_pop;
 
   rtu_lane_fifo #(
     .WIDTH(38),
-    .DEPTH(UPDATE_PLACES)
+    .DEPTH(UPDATE_PLACES),
+    .WRITE_WHEN_READY(1'b1)
   ) u_update_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -158,25 +161,31 @@ module rtu_lane
   // choice over the 64 rays would split the group across lanes whenever the queue places are
   // all taken and rays pile up waiting for them.
   logic       resume_found;
+  logic [8:0] resume_head;
   logic [5:0] resume_next;
   logic       resume_candidate;
   logic [5:0] resume_entry;
+  logic [2:0] resume_depth;
   logic       resume_take;
   logic       resume_load;
 
   assign resume_load = !resume_candidate && resume_found;
+  assign resume_next = resume_head[5:0];
 
+  // The FIFO keeps each ray's stack depth beside its entry. The depth no longer changes once the
+  // write completes, and taking it from the FIFO keeps the 64-way depth select off the FIFO's
+  // own 64-way head select.
   rtu_lane_fifo #(
-    .WIDTH(6),
+    .WIDTH(9),
     .DEPTH(64)
   ) u_resume_order (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(complete_valid),
-    .push_data(complete_entry),
+    .push_data({depth[complete_entry], complete_entry}),
     .pop(resume_load),
-    .head_data(resume_next),
+    .head_data(resume_head),
     .not_empty(resume_found),
     .ready(),
     .count()
@@ -186,11 +195,13 @@ module rtu_lane
     if (!rst_n) begin
       resume_candidate <= 1'b0;
       resume_entry <= '0;
+      resume_depth <= '0;
     end else if (resume_take) begin
       resume_candidate <= 1'b0;
     end else if (resume_load) begin
       resume_candidate <= 1'b1;
       resume_entry <= resume_next;
+      resume_depth <= resume_head[8:6];
     end
   end
 
@@ -218,6 +229,7 @@ module rtu_lane
   // Frame pipeline
   logic        capture_valid;
   logic [5:0]  lookup_entry;
+  logic [2:0]  used_depth;
   logic        result_valid;
   logic [5:0]  result_entry;
   logic        result_inner;
@@ -242,12 +254,14 @@ module rtu_lane
     .leaf_mask(leaf_mask),
     .lookup_entry(lookup_entry),
     .lookup_depth(depth[lookup_entry]),
+    .used_depth(used_depth),
     .root_valid(root_valid),
     .root_entry(root_entry),
     .root_node(root_node),
     .root_take(root_take),
     .resume_valid(resume_allowed),
     .resume_entry(resume_entry),
+    .resume_depth(resume_depth),
     .resume_take(resume_take),
     .result_valid(result_valid),
     .result_entry(result_entry),
@@ -287,12 +301,15 @@ module rtu_lane
   end
 
   // Leaf buffer
-  // Places hold the child base and number, and the leaf index is summed at the head.
+  // Places hold the child base and number; the leaf index is summed at the leaf port. The free
+  // place is written whenever the buffer has room, which keeps the stack read and the state
+  // select off the places' clock gates, as in the update buffer above.
   logic [40:0] leaf_head;
 
   rtu_lane_fifo #(
     .WIDTH(41),
-    .DEPTH(LEAF_PLACES)
+    .DEPTH(LEAF_PLACES),
+    .WRITE_WHEN_READY(1'b1)
   ) u_leaf_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -306,7 +323,7 @@ module rtu_lane
     .count(leaf_count)
   );
 
-  assign leaf_data = {leaf_head[40:9] + 32'(leaf_head[8:6]), leaf_head[5:0]};
+  assign leaf_data = leaf_head;
 
   // Queue push
   // The node index is summed after the push registers (see the lane pipeline).
@@ -338,9 +355,13 @@ module rtu_lane
   assign q_push_node = q_push_base + NODE_BITS'(q_push_child);
 
   // Next done report
+  // The choice is registered first and the status read from the chosen ray in the next cycle,
+  // which keeps the 64-way pick and the 64-way status select in separate cycles. A chosen ray
+  // stays in its end state until its report is taken.
   logic [63:0] end_request;
   logic        end_found;
   logic [5:0]  end_index;
+  logic        done_chosen;
 
   for (genvar ray = 0; ray < 64; ray++) begin : g_end
     assign end_request[ray] = state[ray][2] && state[ray] != WAIT_RESUME;
@@ -352,7 +373,7 @@ module rtu_lane
     .clk(clk),
     .rst_n(rst_n),
     .request(end_request),
-    .advance(!done_valid && end_found),
+    .advance(!done_valid && !done_chosen && end_found),
     .found(end_found),
     .index(end_index)
   );
@@ -360,14 +381,18 @@ module rtu_lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
+      done_chosen <= 1'b0;
       done_entry <= '0;
       done_status <= '0;
     end else if (done_take) begin
       done_valid <= 1'b0;
+    end else if (done_chosen) begin
+      done_valid <= 1'b1;
+      done_chosen <= 1'b0;
+      done_status <= state[done_entry][1:0];
     end else if (!done_valid) begin
-      done_valid <= end_found;
+      done_chosen <= end_found;
       done_entry <= end_index;
-      done_status <= state[end_index][1:0];
     end
   end
 
@@ -423,10 +448,11 @@ module rtu_lane
   assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(QUEUE_PLACES));
   assert property (@(posedge clk) disable iff (!rst_n) 7'(credits) == traversing_rays);
   assert property (@(posedge clk) disable iff (!rst_n) frame_check_valid |-> state[lookup_entry] == TRAVERSING);
+  assert property (@(posedge clk) disable iff (!rst_n) resume_take |-> used_depth == depth[resume_entry]);
   assert property (@(posedge clk) disable iff (!rst_n) leaf_claims <= CLAIM_BITS'(LEAF_PLACES));
   assert property (@(posedge clk) disable iff (!rst_n) complete_valid |-> state[complete_entry] == WAIT_WRITE);
   assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> state[result_entry] == TRAVERSING);
-  assert property (@(posedge clk) disable iff (!rst_n) done_valid |-> state[done_entry][2] && state[done_entry] != WAIT_RESUME);
+  assert property (@(posedge clk) disable iff (!rst_n) (done_valid || done_chosen) |-> state[done_entry][2] && state[done_entry] != WAIT_RESUME);
   assert property (@(posedge clk) disable iff (!rst_n) resume_candidate |-> state[resume_entry] == WAIT_RESUME);
 
 endmodule

@@ -1,5 +1,5 @@
 // Frame processing of one lane in two stages. The first stage takes a captured frame, a new ray's
-// root or a resume (a frame always first), looks up the ray's stack depth, decides overflow and
+// root or a resume (a frame always first), with the ray's stack depth, decides overflow and
 // issues the stack read of a pop. The second stage takes the read data straight from the macro,
 // writes the stack and hands on the child as a base and a child number. The captured frame and the
 // leaf mask hold still through both stages because one lane sees at most one frame every
@@ -17,9 +17,10 @@ module rtu_lane_pipeline
   input  logic [59:0] capture_data,
   input  logic [7:0]  leaf_mask,
 
-  // Stack depth of the ray in the first stage
+  // Stack depth of the captured frame's ray, and the depth used in the first stage
   output logic [5:0]  lookup_entry,
   input  logic [2:0]  lookup_depth,
+  output logic [2:0]  used_depth,
 
   // Root of a new ray
   input  logic        root_valid,
@@ -30,6 +31,7 @@ module rtu_lane_pipeline
   // Resume of a waiting ray
   input  logic        resume_valid,
   input  logic [5:0]  resume_entry,
+  input  logic [2:0]  resume_depth,
   output logic        resume_take,
 
   // Result, one per frame or resume
@@ -98,13 +100,17 @@ module rtu_lane_pipeline
   assign resume_take = op_resume;
   assign frame_check_valid = op_frame;
 
-  // Depth lookup, shared by frames and resumes
+  // Depth of the ray
+  // A frame's depth is selected by the capture register alone, and a resume brings the depth
+  // that the lane registered with the candidate, so the operation select stays off the 64-way
+  // depth select.
   logic [5:0] p1_entry;
   logic [2:0] p1_depth;
 
-  assign lookup_entry = r0_valid ? r0_entry : resume_entry;
-  assign p1_entry = op_root ? root_entry : lookup_entry;
-  assign p1_depth = lookup_depth;
+  assign lookup_entry = r0_entry;
+  assign p1_entry = op_root ? root_entry : (r0_valid ? r0_entry : resume_entry);
+  assign p1_depth = r0_valid ? lookup_depth : resume_depth;
+  assign used_depth = p1_depth;
 
   // Frame decode
   logic [3:0] hit_count;

@@ -131,8 +131,8 @@ module rtu_lane_unit
 
   // Lanes
   logic [LANES-1:0]              lane_leaf_valid;
-  logic [LANES-1:0][37:0]        lane_leaf_data;
-  logic [LANES-1:0][40:0]        lane_leaf_report;
+  logic [LANES-1:0][40:0]        lane_leaf_data;
+  logic [LANES-1:0][43:0]        lane_leaf_report;
   logic [LANES-1:0]              lane_leaf_pop;
   logic [LANES-1:0]              lane_claims_high;
   logic [LANES-1:0]              lane_done_valid;
@@ -189,15 +189,17 @@ module rtu_lane_unit
       .busy(lane_busy[lane])
     );
 
-    assign lane_leaf_report[lane] = {lane_leaf_data[lane][37:6], 3'(lane), lane_leaf_data[lane][5:0]};
+    assign lane_leaf_report[lane] = {lane_leaf_data[lane][40:6], 3'(lane), lane_leaf_data[lane][5:0]};
     assign lane_done_report[lane] = {lane_done_status[lane], 3'(lane), lane_done_entry[lane]};
   end
 
   // Leaf port
-  logic [40:0] leaf_report;
+  // The output places hold the child base and the child number, and the leaf index is summed
+  // on the way out, off the merge's path.
+  logic [43:0] leaf_report;
 
   rtu_lane_output #(
-    .WIDTH(41)
+    .WIDTH(44)
   ) u_leaf_port (
     .clk(clk),
     .rst_n(rst_n),
@@ -210,7 +212,7 @@ module rtu_lane_unit
     .out_ready(leaf_ready)
   );
 
-  assign leaf_data = {23'd0, leaf_report};
+  assign leaf_data = {23'd0, leaf_report[43:12] + 32'(leaf_report[11:9]), leaf_report[8:0]};
 
   // Done port
   logic [10:0] done_report;
@@ -232,6 +234,9 @@ module rtu_lane_unit
   assign done_data = {21'd0, done_report};
 
   // Stall request, status and events
+  // The done transfer is registered once beside its pin before it travels to the counters.
+  logic done_sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_request <= 1'b0;
@@ -240,13 +245,15 @@ module rtu_lane_unit
       ev_drop_tmax <= 1'b0;
       ev_leaf <= 1'b0;
       ev_done <= 1'b0;
+      done_sent <= 1'b0;
     end else begin
       stall_request <= |lane_claims_high;
       busy <= disp_occupied || |lane_busy;
       ev_drop_disp <= disp_drop;
       ev_drop_tmax <= |update_drop;
+      done_sent <= done_valid && done_ready;
       ev_leaf <= leaf_valid && leaf_ready;
-      ev_done <= done_valid && done_ready;
+      ev_done <= done_sent;
     end
   end
 
