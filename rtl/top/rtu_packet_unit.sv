@@ -80,7 +80,8 @@ module rtu_packet_unit
   assign ev_stall = packet_stall;
 
   // The copies never differ
-  assert property (@(posedge clk) stall == packet_stall && tile_stall == {(LANES / 2){packet_stall}});
+  assert property (@(posedge clk) disable iff (!rst_n)
+    stall == packet_stall && tile_stall == {(LANES / 2){packet_stall}});
 
   // Gatherer
   logic                             new_allowed;
