@@ -26,6 +26,8 @@ COMMON_RTL = rtl/common/rtu_pkg.sv $(filter-out rtl/common/rtu_pkg.sv,$(sort $(w
 TILE_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+include scripts/sim.mk
+
 .PHONY: all ci synth-tile place-tile gpl-tile equivalence-tile abstract-tile synth-top place-top check-floorplan-bad \
   check-floorplan-fails run clean FORCE
 all: $(if $(wildcard rtl/tile/rtu_tile.sv),place-tile) $(if $(wildcard rtl/top/rtu_top.sv),place-top)
