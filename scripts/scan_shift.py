@@ -19,6 +19,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 TILE = "rtu_tile"
+FABRIC_CHAIN = 15
 
 
 class ScanError(Exception):
@@ -237,6 +238,12 @@ def main():
             traced, used = trace_chains(top, 16, tile_chains)
             problems += check_structure(top, used, tile_chains)
             level_name = "rtu_top"
+
+            # Chain 15 holds the fabric flops and the others the compute flops, as the interface specifies
+            for chain in traced:
+                expected = "hclk" if chain["chain"] == FABRIC_CHAIN else "clk"
+                if chain["clock"] != expected:
+                    problems.append(f"chain {chain['chain']} is clocked by {chain['clock']}, not {expected}")
     except (ScanError, netlist.NetlistError, KeyError) as error:
         print(f"scan shift: FAIL: {error}")
         return 1
