@@ -32,6 +32,15 @@ step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,muta
 step tile-placement make gpl-tile THREADS="$threads"
 step tile-equivalence make equivalence-tile THREADS="$threads"
 
+# Scan shift through every chain of the tile's stitched netlist, and the check's rejection of broken chains
+stitched=build/rtu_tile/7_scan_stitch.v
+step tile-scan-shift make scan-shift LEVEL=tile NETLIST=$stitched TILE_NETLIST=$stitched
+step scan-shift-rejects make scan-shift-fails TILE_NETLIST=$stitched
+
+# No control output of the top unknown after its resets, and the check's rejection of a missing reset
+step reset-x make reset-x
+step reset-x-rejects make reset-x-fails
+
 # Floorplan and scan targets on the placed tile, and the check's rejection of a bad one
 step tile-floorplan make LEVEL=tile build/rtu_tile/8_placed.def build/rtu_tile/check_floorplan.ok THREADS="$threads"
 step floorplan-check-rejects make check-floorplan-bad
