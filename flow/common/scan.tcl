@@ -137,7 +137,7 @@ proc buffer_scan_enable {block port pitch buffer} {
       set x [expr {$x / [llength $members]}]
       set y [expr {$y / [llength $members]}]
       set name "scan_enable_${level}_[llength $loads]"
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master "${name}_buffer"]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       set branch [odb::dbNet_create $block $name]
