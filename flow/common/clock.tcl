@@ -259,3 +259,231 @@ proc balance_block_clocks {block master insertion buffer most} {
       $name $time [expr {$time + $insertion}] $latency $added]
   }
 }
+
+# Top clock trunk
+
+# A clock buffer placed by hand at a point in microns, driven from a net, with a new output net of its own name
+proc trunk_buffer {block master name x y input} {
+  set um [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $um) - [$master getWidth] / 2}] [expr {round($y * $um) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $input
+    }
+  }
+  return $output
+}
+
+# The point of a pin or port, in microns
+proc pin_point {object um} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]
+}
+
+# The clock runs from its port up the channel between the two tiles on either side of it to the band centre, then
+# east and west along the band to one tap under each pair of tiles. Each tap drives the pair's two clock pins
+# directly, and a leaf buffer beside it takes every other sink of the clock in that column for the tree builder.
+# The early registers (the L1 outputs) get a chain of their own from the clock entry.
+# Returns the leaf nets, the tap nets and the columns' x, in that order.
+proc build_trunk {block port tile_master buffer step early_buffer early_step early_registers} {
+  set um [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  set early_master [expr {$early_buffer eq "" ? "NULL" : [[ord::get_db] findMaster $early_buffer]}]
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  lassign [pin_point $bterm $um] port_x port_y
+
+  # Tile pairs: one column for each x of the tiles' clock pins
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      lappend tile_pins [$inst findITerm $port]
+    }
+  }
+  set columns {}
+  set band_y 0.0
+  foreach iterm $tile_pins {
+    lassign [pin_point $iterm $um] x y
+    dict lappend columns [format %.1f $x] $iterm
+    set band_y [expr {$band_y + $y / [llength $tile_pins]}]
+  }
+  set column_x [lsort -real [dict keys $columns]]
+
+  # Channel above the port, between the nearest tiles of the row on the port's side
+  set west -Inf
+  set east Inf
+  foreach iterm $tile_pins {
+    set box [[$iterm getInst] getBBox]
+    if {[$box yMin] / $um > $band_y} continue
+    if {[$box xMax] / $um <= $port_x} {
+      set west [expr {max($west, [$box xMax] / double($um))}]
+    } elseif {[$box xMin] / $um >= $port_x} {
+      set east [expr {min($east, [$box xMin] / double($um))}]
+    }
+  }
+  set channel_x [expr {$west > -Inf && $east < Inf ? ($west + $east) / 2 : $port_x}]
+
+  # Root chain: one buffer inside the port ring, then up the channel to the band centre
+  set ring [expr {[[$block getCoreArea] yMin] / double($um) + 7}]
+  set first_y [expr {max($port_y, $ring)}]
+  set net [trunk_buffer $block $master clock_trunk_0 $channel_x $first_y $root]
+  set entry $net
+  set count [expr {max(1, int(ceil(($band_y - $first_y) / $step)))}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set net [trunk_buffer $block $master clock_trunk_$k $channel_x [expr {$first_y + ($band_y - $first_y) * $k / $count}] \
+      $net]
+  }
+  set centre $net
+
+  # Branches east and west, each at the middle of its columns, and one tap for each column
+  set taps {}
+  foreach side {west east} {
+    set xs {}
+    foreach x $column_x {
+      if {($side eq "west") == ($x < $channel_x)} {
+        lappend xs $x
+      }
+    }
+    if {![llength $xs]} continue
+    set branch_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set branch [trunk_buffer $block $master clock_branch_$side $branch_x $band_y $centre]
+    foreach x $xs {
+      dict set taps $x [trunk_buffer $block $master clock_tap_[lsearch $column_x $x] $x $band_y $branch]
+    }
+  }
+
+  # Tile pins on their tap, and a leaf buffer beside each tap
+  set leaves {}
+  dict for {x pins} $columns {
+    set tap [dict get $taps $x]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    dict set leaves $x [trunk_buffer $block $master clock_leaf_[lsearch $column_x $x] $x [expr {$band_y - 2}] $tap]
+  }
+
+  # Early registers on a chain of their own, straight from the clock entry to their centre
+  set early {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $early_registers {
+    if {[$iterm getNet] ne $root} continue
+    lassign [pin_point $iterm $um] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend early $iterm
+  }
+  if {[llength $early]} {
+    set end_x [expr {$sum_x / [llength $early]}]
+    set end_y [expr {$sum_y / [llength $early]}]
+    set start_y $first_y
+    set length [expr {abs($end_x - $channel_x) + abs($end_y - $start_y)}]
+    set stages [expr {max(1, int(ceil($length / $early_step)))}]
+    set net $entry
+    for {set k 1} {$k <= $stages} {incr k} {
+      set net [trunk_buffer $block $early_master clock_early_$k [expr {$channel_x + ($end_x - $channel_x) * $k / $stages}] \
+        [expr {$start_y + ($end_y - $start_y) * $k / $stages}] $net]
+    }
+    foreach iterm $early {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+
+  # Every other sink on the leaf of its nearest column
+  set trunk_input [[$block findInst clock_trunk_0] findITerm A]
+  foreach iterm [$root getITerms] {
+    if {$iterm eq $trunk_input} continue
+    set x [lindex [pin_point $iterm $um] 0]
+    $iterm disconnect
+    $iterm connect [dict get $leaves [nearest_column $column_x $x]]
+  }
+  connect_supplies
+  puts [format "clock: trunk of %d buffers up x = %.1f um to the band at y = %.1f um, %d taps, %d early registers" \
+    [expr {$count + 1}] $channel_x $band_y [dict size $taps] [llength $early]]
+  list [lmap x $column_x {dict get $leaves $x}] [lmap x $column_x {dict get $taps $x}] $column_x
+}
+
+# The column whose x lies nearest
+proc nearest_column {column_x x} {
+  lindex [lsort -real -index 1 [lmap column $column_x { list $column [expr {abs($column - $x)}] }]] 0 0
+}
+
+# Mean clock arrival of the registers in each column, by where they stand; macros and the skipped cells are left out
+proc column_latencies {block column_x skip} {
+  set um [$block getDbUnitsPerMicron]
+  set sums {}
+  foreach x $column_x {
+    dict set sums $x {0.0 0}
+  }
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_full_name $cell] in $skip} continue
+    set time [clock_arrival $pin]
+    if {$time eq ""} continue
+    set column [nearest_column $column_x [lindex [pin_point [$block findInst [get_full_name $cell]] $um] 0]]
+    lassign [dict get $sums $column] sum count
+    dict set sums $column [list [expr {$sum + $time}] [expr {$count + 1}]]
+  }
+  lmap x $column_x {
+    lassign [dict get $sums $x] sum count
+    expr {$count ? $sum / $count : 0.0}
+  }
+}
+
+# Pads ahead of the leaf buffers, one a round, until every column's registers come within a tolerance of the latest
+# column's mean
+proc balance_leaves {block leaves column_x pad tolerance most skip} {
+  set um [$block getDbUnitsPerMicron]
+  set added [lmap leaf $leaves {expr 0}]
+  for {set round 0} {$round <= $most} {incr round} {
+    estimate_parasitics -placement
+    set latencies [column_latencies $block $column_x $skip]
+    set target [tcl::mathfunc::max {*}$latencies]
+    set late {}
+    foreach leaf $leaves latency $latencies {
+      if {$latency < $target - $tolerance} {
+        lappend late $leaf
+      }
+    }
+    if {![llength $late] || $round == $most} break
+    foreach leaf $late {
+      set inst [[$leaf getFirstOutput] getInst]
+      lassign [pin_point $inst $um] x y
+      set_dont_touch [insert_buffer -buffer_cell $pad -load_pins [list [get_pins [$inst getName]/A]] \
+        -location [list $x [expr {$y - 2}]] -buffer_name clock_pad -net_name clock_pad]
+      set index [lsearch $leaves $leaf]
+      lset added $index [expr {[lindex $added $index] + 1}]
+    }
+  }
+  foreach leaf $leaves latency $latencies count $added {
+    puts [format "clock: %s registers at %.1f ps against %.1f (%d pads)" [$leaf getName] $latency $target $count]
+  }
+}
+
+# SRAM pins held off the clock's root net follow the sinks around them to their column's leaf
+proc follow_trunk {block pins root leaves column_x} {
+  set um [$block getDbUnitsPerMicron]
+  lmap pin $pins {
+    lassign $pin iterm source
+    if {$source eq $root} {
+      set x [lindex [pin_point [$iterm getInst] $um] 0]
+      set source [lindex $leaves [lsearch $column_x [nearest_column $column_x $x]]]
+    }
+    list $iterm $source
+  }
+}
+
+# Clock arrival at the L1 output registers
+proc report_early_clocks {cells} {
+  set times [lsort -real [lmap pin [get_pins -of_objects $cells -filter "is_register_clock == 1"] {clock_arrival $pin}]]
+  puts [format "clock: %d L1 output registers at %.1f to %.1f ps, all registers %.1f ps" [llength $times] [lindex $times 0] \
+    [lindex $times end] [register_latency clk]]
+}

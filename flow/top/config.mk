@@ -55,9 +55,24 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.55
 
 # Clock tree
-# The tiles are sinks with their own insertion delay; the tree is held to 40 ps of skew so that the tiles and the
-# top's registers stay within the specification's 100 ps.
+# A trunk of buffers placed by script runs from the clock entry up the channel between tiles 5 and 6 and along the
+# band to one tap under each tile pair. The trunk's own nets are estimated on M6 and M7, where they will be routed.
+# The tree builder then grows the leaves below each tap, held to 40 ps of skew, and pads ahead of the leaf buffers
+# bring every column to the latest one within the tolerance.
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 90
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_PAD = BUFx4_ASAP7_75t_L
+export CLOCK_COLUMN_TOLERANCE = 12
 export CTS_ARGS = -max_skew 40
+
+# L1 output registers: with a buffer named here they get a chain of their own from the clock entry to the north edge,
+# one stage for each step of wire. It stays empty, which leaves them on their column's leaf. Three SLVT stages
+# clocked them at 168 to 202 ps, about 400 ps ahead of the other registers, and the paths into them (the request
+# address sum, l1_rsp_valid into l1_rsp_ready) then failed by up to 318 ps, while hold repair padded the ready and
+# valid outputs, which also feed the top's own registers, so that the port path got slower than on the leaf.
+export CLOCK_EARLY_BUFFER =
+export CLOCK_EARLY_STEP = 130
 
 # SRAM clocks: a buffer of its own beside each macro's pins, tapped from a tree net within reach that brings the pins
 # ahead of the registers around them. The node cache leads by 40 ps, which covers its 50 ps hold and gives its read
