@@ -146,3 +146,6 @@ endif
 
 clean:
 	rm -rf $(BUILD)/rtu_tile $(BUILD)/rtu_top
+
+# Skew across the levels and flat timing
+include flow/timing.mk
