@@ -15,5 +15,6 @@ r04    rtu_top    0093a7f     bench          n/a       n/a         n/a      n/a 
 r05    rtu_top    a8bd9f8     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r05_resume_order.rst``
 r06    rtu_top    3ff7ad5     placement      -297      -40.3       +2.9     not run   n/a   n/a        ``r06_clock_taps.rst``
 r07    rtu_top    ba213dd     placement      -138      -8.9        +1.9     not run   n/a   17,707     ``r07_top_paths.rst``
+r10    rtu_top    ba213dd     placement      -152      -8.7        +5.6     not run   n/a   18,171     ``r10_clock_trunk.rst``
 r12    rtu_top    f97f1c3     placement      -67       -2.07       +8.2     not run   n/a   19,975     ``r12_port_placement.rst``
 ====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
