@@ -22,7 +22,7 @@ CORNER_LIBS_SS = $(LVT_LIBS) $(SLVT_LIBS)
 CORNER_LIBS_FF = $(FAST_LIBS)
 
 .PHONY: skew check-skew-fails flat-timing check-flat-timing-fails
-.PRECIOUS: $(TIMING)/%.tsv $(TIMING)/%.spef
+.SECONDARY: $(foreach level,rtu_tile rtu_top,$(foreach corner,SS FF,$(TIMING)/$(level)_arrivals_$(corner).tsv))
 
 # Skew: arrivals at every register of each level at SS and FF, the tiles' added to their clock pins' at the top
 skew: $(TIMING)/skew_SS.ok $(TIMING)/skew_FF.ok
