@@ -125,3 +125,9 @@ The figures below come from run r10, with parasitics estimated from the placemen
      - 0 ps
      - +192.2 ps
      - +77.5 ps
+
+Every path across the tile boundary has positive slack in both modes. The registers on port paths are the weak
+point: the dispatch input registers, behind their gates at the band's west end, reach 45 ps (SS) and 50 ps (FF)
+after the mean of all registers, where the stock tree kept every port register within 21 ps. Holding the leaves to
+25 ps of skew cures that, but moves the top's registers later against the tiles, and two paths across the boundary
+then miss by a few picoseconds (run r10 gives both results).
