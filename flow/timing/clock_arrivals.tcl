@@ -2,6 +2,10 @@
 source flow/common/session.tcl
 source flow/common/clock.tcl
 open_stage $::env(ARRIVAL_DEF)
+# Upper clock nets priced on the layers that the placement assumed for them, as the placement timed them
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+  set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+}
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ARRIVAL_SPEF)] && $::env(ARRIVAL_SPEF) ne ""} {
   read_spef $::env(ARRIVAL_SPEF)
