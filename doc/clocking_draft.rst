@@ -107,12 +107,12 @@ The figures below come from run r10, with parasitics estimated from the placemen
      - FF
    * - spread of all register arrivals, top and tiles
      - 100 ps
-     - 74.2 ps
-     - 77.2 ps
+     - 56.9 ps
+     - 50.8 ps
    * - spread of beat and stall registers and tile capture flops
      - 40 ps
-     - 24.2 ps
-     - 22.6 ps
+     - 30.1 ps
+     - 23.7 ps
    * - worst beat path, setup (SS) and hold (FF)
      - 0 ps
      - +99.0 ps
@@ -126,8 +126,6 @@ The figures below come from run r10, with parasitics estimated from the placemen
      - +192.2 ps
      - +77.5 ps
 
-Every path across the tile boundary has positive slack in both modes. The registers on port paths are the weak
-point: the dispatch input registers, behind their gates at the band's west end, reach 45 ps (SS) and 50 ps (FF)
-after the mean of all registers, where the stock tree kept every port register within 21 ps. Holding the leaves to
-25 ps of skew cures that, but moves the top's registers later against the tiles, and two paths across the boundary
-then miss by a few picoseconds (run r10 gives both results).
+Every path across the tile boundary has positive slack in both modes. The registers on port paths lie within 29 ps
+of the mean of all registers at SS and within 33 ps at FF, the latest being the dispatch input registers behind
+their gates at the band's west end. The stock tree kept every port register within 21 ps.
