@@ -37,6 +37,9 @@ stitched=build/rtu_tile/7_scan_stitch.v
 step tile-scan-shift make scan-shift LEVEL=tile NETLIST=$stitched TILE_NETLIST=$stitched
 step scan-shift-rejects make scan-shift-fails TILE_NETLIST=$stitched
 
+# The skew check's rejection of arrivals over its limits
+step skew-check-rejects make check-skew-fails
+
 # No control output of the top unknown after its resets, and the check's rejection of a missing reset
 step reset-x make reset-x
 step reset-x-rejects make reset-x-fails
