@@ -135,13 +135,15 @@ module rtu_tb;
     .hburst(hburst),
     .hprot(hprot),
     .hwdata(hwdata),
-    .hreadyout(hreadyout),
+    .hready(hready),
     .hresp(hresp),
     .hrdata(hrdata)
   );
 
-  // Single slave on the bus
-  assign hready = hreadyout;
+  // The unit's slave alone drives hready, except where a run lets another slave hold it high
+  logic other_slave_ready;
+
+  assign hready = hreadyout | other_slave_ready;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
@@ -1346,6 +1348,35 @@ module rtu_tb;
     end
   endtask
 
+  // The fabric reset alone, then an access in the first cycle after it while another slave holds hready high.
+  // Its address phase is taken while the slave's synchronized reset is still low.
+  task automatic access_beside_another_slave(input logic write, input logic [11:0] address,
+                                             input logic [31:0] write_data, output logic [31:0] read_data,
+                                             output int edges);
+    logic error;
+    realtime released;
+    @(posedge hclk);
+    hresetn = 1'b0;
+    #(8.0 * hclk_period_ns);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    released = $realtime;
+    other_slave_ready = 1'b1;
+    fork
+      u_ahb.access(write, address, 3'b010, write_data, read_data, error);
+      begin
+        @(posedge hclk);
+        #0.05;
+        other_slave_ready = 1'b0;
+      end
+    join
+    edges = int'(($realtime - released) / hclk_period_ns + 0.5);
+    if (error) begin
+      fail($sformatf("access at %h taken in the fabric reset's last cycles answered ERROR", address));
+    end
+  endtask
+
   // Waits until no ray is inside, with dispatches possibly held back
   task automatic wait_idle();
     bit any_busy;
@@ -1487,6 +1518,7 @@ module rtu_tb;
     logic [31:0] first;
     logic [31:0] second;
     logic error;
+    int edges;
     load_workload();
     load_leafy_trees();
     node_memory[32'h0f0] = box_node(32'h60000, 8'b0000_0111, 8'b0000_0111);
@@ -1586,6 +1618,16 @@ module rtu_tb;
     hclocks(120);
     expect_reg(REG_DONES, 32'hffffffff, first, "DONES after the fabric reset");
     expect_reg(REG_INVALIDATE, 32'h1, 32'h0, "INVALIDATE after the fabric reset");
+
+    // Accesses right after the fabric reset with hready held high by another slave
+    access_beside_another_slave(1'b0, REG_ID, 32'h0, value, edges);
+    $display("ID read beside another slave ended at hclk edge %0d after the release", edges);
+    if (value != ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after the fabric reset, beside another slave, gives %h", value));
+    end
+    access_beside_another_slave(1'b1, REG_BVH_BASE, 32'h00abcd80, value, edges);
+    $display("BVH_BASE write beside another slave ended at hclk edge %0d after the release", edges);
+    expect_reg(REG_BVH_BASE, 32'hffffffff, 32'h00abcd80, "BVH_BASE written in the first cycle after the fabric reset");
   endtask
 
   // Main sequence
@@ -1610,6 +1652,7 @@ module rtu_tb;
     done_hold_low = 1'b0;
     disp_gap_per_16 = 0;
     expect_tmax_ready = 1'b0;
+    other_slave_ready = 1'b0;
     next_tag = 0;
     groups_running = 1'b0;
     singles_running = 1'b0;

@@ -10,7 +10,7 @@ module rtu_tb_ahb (
   output logic [2:0]  hburst,
   output logic [3:0]  hprot,
   output logic [31:0] hwdata,
-  input  logic        hreadyout,
+  input  logic        hready,
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
@@ -56,7 +56,7 @@ module rtu_tb_ahb (
     hburst = 3'b000;
     waited = 0;
     @(posedge hclk);
-    while (!hreadyout) begin
+    while (!hready) begin
       waited++;
       if (waited > wait_limit) begin
         report($sformatf("address phase at %h never taken", address));
@@ -73,13 +73,13 @@ module rtu_tb_ahb (
     waited = 0;
     two_cycles = 1'b0;
     @(posedge hclk);
-    while (!hreadyout) begin
+    while (!hready) begin
       if (hresp) begin
         two_cycles = 1'b1;
         @(posedge hclk);
-        if (!hreadyout || !hresp) begin
-          report($sformatf("error response at %h is not two cycles (hreadyout %b hresp %b)", address,
-                           hreadyout, hresp));
+        if (!hready || !hresp) begin
+          report($sformatf("error response at %h is not two cycles (hready %b hresp %b)", address,
+                           hready, hresp));
         end
         break;
       end
