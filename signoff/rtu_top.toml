@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "rtu_ray_state"
+text = ["(writers & (writers - 6'd1)) != 6'd0"]
+reason = "each writer acts only on rays in its own source states and a ray holds one state, so no input brings two writers onto one ray; the branch only feeds the assertion that checks this"
