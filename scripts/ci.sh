@@ -25,8 +25,8 @@ step() {
 }
 
 # Sign-off's function checks at both levels
-step tile-function signoff run signoff/rtu_tile.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci_tile
-step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci_top
+step tile-function signoff run signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci_tile
+step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci_top
 
 # The tile's flow through global placement, its constraint and supply checks, and equivalence with the RTL
 step tile-placement make gpl-tile THREADS="$threads"
