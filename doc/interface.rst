@@ -659,9 +659,14 @@ cycles longer after the release.
 ``hreadyout`` is 0 while the fabric domain is in reset. This departs from
 the AHB-Lite rule that HREADYOUT is high during reset. The integration must
 therefore not route ``hready`` through this slave while ``hresetn`` is
-asserted, or else must hold the bus master in reset too. An access that
-starts in the first cycle after ``hresetn`` rises waits and completes at
-the fifth ``hclk`` edge after the release.
+asserted, or else must hold the bus master in reset too. With ``hready``
+from this slave, an access that starts in the first cycle after
+``hresetn`` rises waits and completes at the fifth ``hclk`` edge after the
+release. Where another slave holds ``hready`` high, the address phase is
+taken before the slave's synchronized reset ends, and the access completes
+at the fourth edge (the registers run checks its response and data). A
+transfer whose address phase falls still earlier in the reset completes
+with no effect. No run checks that case.
 
 Two neighbours must act on ``rst_n`` too, because neither port carries a
 tag that would let the unit recognise stale traffic.
