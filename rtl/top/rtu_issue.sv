@@ -72,13 +72,16 @@ module rtu_issue
     end
   end
 
+  // The packet's node and entries load in every step, whether or not a packet issues, so the
+  // gatherer's decision reaches only the valid flops above. Nothing reads them without issue_valid
+  // or pkt_read.
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (replay_go) begin
         issue_index <= replay_index;
         issue_node <= replay_node;
         pkt_entry <= replay_entries;
-      end else if (gather_go) begin
+      end else begin
         issue_index <= reserve_index;
         issue_node <= gather_node;
         pkt_entry <= gather_entries;

@@ -1,5 +1,7 @@
 // State and stack depth of one lane's 64 rays, clock gated per ray. The writers act
 // on rays in different source states and never meet on one ray, so their values are simply ORed.
+// An update checks its source state at the ray itself, which keeps the 64-way state select of
+// the lane off the rays' clock gates.
 // A depth is written by the second pipeline stage only, a new ray's by its root push, and is
 // never read before that, so it needs no reset.
 module rtu_ray_state (
@@ -13,6 +15,7 @@ module rtu_ray_state (
   input  logic [2:0]       claim_state,
   input  logic             update_valid,
   input  logic [5:0]       update_entry,
+  input  logic [2:0]       update_source,
   input  logic [2:0]       update_state,
   input  logic             complete_valid,
   input  logic [5:0]       complete_entry,
@@ -47,7 +50,7 @@ module rtu_ray_state (
   always_comb begin
     for (int ray = 0; ray < 64; ray++) begin
       claim_hit[ray] = claim_valid && claim_entry == 6'(ray);
-      update_hit[ray] = update_valid && update_entry == 6'(ray);
+      update_hit[ray] = update_valid && update_entry == 6'(ray) && state[ray] == update_source;
       complete_hit[ray] = complete_valid && complete_entry == 6'(ray);
       resume_hit[ray] = resume_valid && resume_entry == 6'(ray);
       result_hit[ray] = result_valid && result_entry == 6'(ray);
