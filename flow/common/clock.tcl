@@ -235,11 +235,11 @@ proc tap_sram_clocks {block pins leads buffer pad reach} {
 # After the tree: buffers ahead of each block's clock pin until the pin's arrival and the block's own insertion delay
 # meet the registers' latency. The tree builder balances a block pin against the late clock path of the block's timing
 # model, which lies 30 to 50 ps over the mean latency of the block's registers, so these came that much ahead of ours.
-proc balance_block_clocks {block master insertion buffer most} {
+proc balance_block_clocks {block master insertion buffer most {cells {}}} {
   set um [$block getDbUnitsPerMicron]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set latency [register_latency clk]
+  set latency [register_latency clk $cells]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} continue
     set name [$inst getName]

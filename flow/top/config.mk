@@ -85,9 +85,11 @@ export SRAM_CLOCK_PAD = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_REACH = 40
 
 # Tile clock pins: buffers ahead of each until the pin's arrival and the tile's own insertion delay (271 ps on average at
-# the tile's placement) meet the mean latency of the top's registers
+# the tile's placement) meet the mean latency of the beat and stall registers, which the tile's capture flops must
+# stay within 40 ps of. BUFx2 pads overshoot that mean by less than the BUFx4 ones.
 export TILE_INSERTION_DELAY = 271
-export TILE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+export TILE_CLOCK_TARGET = u_packet_unit.u_issue.beat_* u_packet_unit.g_pair*pair_stall*
 
 # Planned layers, held by the floorplan check
 export CORE_UTILIZATION = 0

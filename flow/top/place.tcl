@@ -44,7 +44,8 @@ balance_leaves $block $leaves $columns $::env(CLOCK_PAD) $::env(CLOCK_COLUMN_TOL
   [lmap cell $early_cells {get_full_name $cell}]
 tap_sram_clocks $block $sram_clocks $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_PAD) \
   $::env(SRAM_CLOCK_REACH)
-balance_block_clocks $block rtu_tile $::env(TILE_INSERTION_DELAY) $::env(TILE_CLOCK_BUFFER) 3
+balance_block_clocks $block rtu_tile $::env(TILE_INSERTION_DELAY) $::env(TILE_CLOCK_BUFFER) 5 \
+  [get_cells $::env(TILE_CLOCK_TARGET)]
 set_dont_touch [get_cells clock_*]
 set_propagated_clock [all_clocks]
 report_early_clocks [get_cells -of_objects [get_fanin -to $l1_outputs -startpoints_only]]
