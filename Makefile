@@ -149,3 +149,6 @@ clean:
 
 # Skew across the levels and flat timing
 include flow/timing.mk
+
+# Targets that sign-off does not measure
+include scripts/targets.mk

@@ -1,0 +1,80 @@
+# Targets that sign-off does not measure, on the current build (make targets), and each check's rejection of
+# a bad input (make targets-reject)
+
+TARGETS := $(BUILD)/targets
+TILE_PLACED_DEF := $(BUILD)/rtu_tile/8_placed.def
+TOP_PLACED_DEF := $(BUILD)/rtu_top/8_placed.def
+TILE_LEF := $(BUILD)/rtu_tile/rtu_tile.lef
+
+# The final layout of a level is the DEF that its sign-off configuration judges
+signoff_def = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).toml', 'rb'))['files']['def'])")
+TILE_FINAL_DEF = $(call signoff_def,rtu_tile)
+TOP_FINAL_DEF = $(call signoff_def,rtu_top)
+
+.PHONY: targets targets-reject target-channels target-slvt target-cells target-utilization target-step-bound \
+  final-floorplan
+
+targets:
+	@failed=""; \
+	for check in channels slvt cells utilization step-bound; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory target-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "targets missed or not checked:$$failed"; exit 1; fi; \
+	echo "every target met"
+
+# Channels between neighbouring tiles
+target-channels:
+	python3 scripts/check_targets.py channels $(TOP_FINAL_DEF) $(TILE_LEF)
+
+# SLVT share of each level and of the macro
+target-slvt:
+	python3 scripts/check_targets.py slvt $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
+
+# Placed cells of the macro against the estimate
+target-cells:
+	python3 scripts/check_targets.py cells $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
+
+# Tile utilization and the other floorplan targets, at placement and on the final layout
+target-utilization:
+	$(MAKE) --no-print-directory LEVEL=tile final-floorplan FLOORPLAN_DEF=$(TILE_PLACED_DEF)
+	@if [ "$(TILE_FINAL_DEF)" = "$(TILE_PLACED_DEF)" ]; then \
+	  echo "FAULT: no routed tile: its sign-off configuration still judges the placement"; exit 1; fi
+	$(MAKE) --no-print-directory LEVEL=tile final-floorplan FLOORPLAN_DEF=$(TILE_FINAL_DEF)
+
+final-floorplan:
+	@echo "floorplan of $(FLOORPLAN_DEF)"
+	python3 scripts/check_floorplan.py $(DESIGN_NAME) $(FLOORPLAN_DEF)
+
+# Node read to frames written, timed by a monitor beside the bench on the workload run
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rtu_top.json'))['bench']['files']))")
+STEP_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*.sv tb/cells/*.v)) $(BENCH_FILES) \
+  tb/rtu_step_monitor.sv
+
+target-step-bound:
+	@mkdir -p $(TARGETS)/step
+	@printf '%s\n' $(STEP_FILES) > $(TARGETS)/step/files.f
+	tools/simulate_monitor.sh $(TARGETS)/step/workload.log $(TARGETS)/step/files.f rtu_step_monitor \
+	  +test=workload +period_ns=0.888889
+	python3 scripts/check_step_bound.py $(TARGETS)/step/workload.log
+
+# Every check must reject its bad input for the expected reason
+CASES := tests/cases
+
+define rejects
+	@if $(1) > $(TARGETS)/reject.log 2>&1; then cat $(TARGETS)/reject.log; echo "passed a bad input: $(1)"; exit 1; fi
+	@grep -q "$(2)" $(TARGETS)/reject.log || { cat $(TARGETS)/reject.log; echo "rejected, but not for: $(2)"; exit 1; }
+	@grep "FAULT" $(TARGETS)/reject.log
+endef
+
+targets-reject:
+	@mkdir -p $(TARGETS)
+	$(call rejects,python3 scripts/check_targets.py channels $(CASES)/top_wide_channel.def $(CASES)/rtu_tile_outline.lef,\
+	  channel between g_tile\[2\].u_tile and g_tile\[3\].u_tile is 14.000 um)
+	$(call rejects,python3 scripts/check_targets.py slvt $(CASES)/tile_slvt_heavy.def $(CASES)/top_few_cells.def,\
+	  SLVT share of rtu_tile is 30.00%)
+	$(call rejects,python3 scripts/check_targets.py cells $(CASES)/tile_slvt_heavy.def $(CASES)/top_few_cells.def,\
+	  1700 placed cells)
+	$(call rejects,python3 scripts/check_step_bound.py $(CASES)/step_bound_slow.log,took 19 cycles)
+	$(MAKE) --no-print-directory check-floorplan-bad
+	@echo "every bad input rejected"
