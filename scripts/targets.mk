@@ -12,11 +12,11 @@ TILE_FINAL_DEF = $(call signoff_def,rtu_tile)
 TOP_FINAL_DEF = $(call signoff_def,rtu_top)
 
 .PHONY: targets targets-reject target-channels target-slvt target-cells target-utilization target-step-bound \
-  final-floorplan
+  target-stalled-power final-floorplan
 
 targets:
 	@failed=""; \
-	for check in channels slvt cells utilization step-bound; do \
+	for check in channels slvt cells utilization step-bound stalled-power; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory target-$$check || failed="$$failed $$check"; \
 	done; \
@@ -58,6 +58,20 @@ target-step-bound:
 	  +test=workload +period_ns=0.888889
 	python3 scripts/check_step_bound.py $(TARGETS)/step/workload.log
 
+# Standard-cell power of the stalled window against the steady one, from sign-off's power check of each level
+# and window on the final layouts. A run that fails leaves a report that the comparison rejects.
+POWER := $(TARGETS)/power
+POWER_THREADS ?= 2
+
+target-stalled-power:
+	@for level in rtu_tile rtu_top; do for window in steady stall; do \
+	  echo "== power of $$level, window $$window"; \
+	  signoff run signoff/$$level.toml --only power -D window=$$window -j $(POWER_THREADS) \
+	    --out $(POWER)/$$level-$$window | tail -3; \
+	done; done
+	python3 scripts/check_stalled_power.py --tile $(POWER)/rtu_tile-steady/report.json $(POWER)/rtu_tile-stall/report.json \
+	  --top $(POWER)/rtu_top-steady/report.json $(POWER)/rtu_top-stall/report.json
+
 # Every check must reject its bad input for the expected reason
 CASES := tests/cases
 
@@ -76,5 +90,8 @@ targets-reject:
 	$(call rejects,python3 scripts/check_targets.py cells $(CASES)/tile_slvt_heavy.def $(CASES)/top_few_cells.def,\
 	  1700 placed cells)
 	$(call rejects,python3 scripts/check_step_bound.py $(CASES)/step_bound_slow.log,took 19 cycles)
+	$(call rejects,python3 scripts/check_stalled_power.py --tile $(CASES)/power_stall_high_steady.json \
+	  $(CASES)/power_stall_high_stall.json --top $(CASES)/power_stall_high_steady.json $(CASES)/power_stall_high_stall.json,\
+	  stalled standard-cell power is 20.0% of full load)
 	$(MAKE) --no-print-directory check-floorplan-bad
 	@echo "every bad input rejected"

@@ -48,3 +48,11 @@ reason = "scan chains are stitched by location after the first global placement"
 module = "rtu_ray_state"
 text = ["(writers & (writers - 6'd1)) != 6'd0"]
 reason = "each writer acts only on rays in its own source states and a ray holds one state, so no input brings two writers onto one ray; the branch only feeds the assertion that checks this"
+
+# Full load is the workload's steady window; -D window=stall gives the stalled window with packets held
+[vars]
+window = "steady"
+
+[power]
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"

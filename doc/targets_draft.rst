@@ -1,0 +1,141 @@
+Targets checked by the project's own scripts
+============================================
+
+Sign-off measures timing, placement, routing, power and IR drop at each
+level, but several of the specification's targets span both levels or
+need a definition of their own. ``make targets`` runs a check for each of
+them on the current build, and fails if any target is missed or cannot be
+checked. ``make targets-reject`` shows every check rejecting a bad input
+written by ``tests/cases/gen_target_cases.py``. Neither runs in CI, since
+the step bound needs a simulation and the power comparison two sign-off
+runs.
+
+The DEF checks read the layout that each level's sign-off configuration
+judges (its ``def`` file). Until routing lands that is the placement, so
+the figures below are placement figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 22 28
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - channels between tiles
+     - at most 12 um
+     - 9.99 to 10.04 um
+     - top placement (r07)
+   * - SLVT share, tile / top / macro
+     - at most 28%
+     - 4.65% / 11.32% / 6.53%
+     - placements (r02, r07)
+   * - placed cells, 8 tiles and top
+     - 216,000 within 10%
+     - 410,620, missed
+     - placements (r02, r07)
+   * - tile utilization, placed
+     - 58% within 2 points
+     - 58.3%
+     - tile placement (r02)
+   * - tile utilization, routed
+     - 58% within 2 points
+     - not checked, no routed tile
+     -
+   * - node read to frames written
+     - at most 18 cycles
+     - 15 cycles, 6,078 packets
+     - workload run
+   * - stalled standard-cell power
+     - at most 15% of full load
+     - not measured, see below
+     -
+   * - clock-path slew
+     - none set
+     - not checked, see below
+     -
+
+Channels
+--------
+
+The channel check takes the eight ``rtu_tile`` instances from the top's
+DEF and the tile's width from its LEF. The tiles must stand in two rows of
+four, unturned, and every gap between neighbours in a row (the next tile's
+left edge less this tile's right edge) must lie between 0 and 12 um. The
+band between the rows is the top's own region and is not a channel.
+
+SLVT share and placed cells
+---------------------------
+
+Both checks count the logic cells of a level: every instance of an ASAP7
+standard cell, without fill, decap, tap and end-cap cells, macros and tile
+instances. A cell is SLVT when its master ends in ``_ASAP7_75t_SL``. The
+share is taken in the tile, in the top's own logic, and over the whole
+macro, where the tile counts eight times. Each must be at most 28%.
+
+The architecture asks for about 216,000 placed cells, eight tiles and the
+top. We read "about" as within 10% (194,400 to 237,600), because the
+estimate was made before synthesis from a cell count per function, and
+synthesis settings alone move a count by more than that. The current
+count is 8 × 36,838 + 115,916 = 410,620, 90% over the estimate, so this
+check fails. The miss stands in the pending list as ``placed_cells``
+(see Cell count and outline).
+
+Tile utilization
+----------------
+
+The floorplan check holds the tile to 58% within 2 points at placement
+(``check_floorplan.ok`` in ``make place-tile``). ``make targets`` runs the
+same check again on the tile's routed DEF, because filler is left out of
+the count but buffers added in routing repair are not. While the tile's
+sign-off configuration still names its placement, this part fails with a
+message that no routed tile exists.
+
+Node read to frames written
+---------------------------
+
+The bound is counted from a packet's node read step (cycle 0 of the
+pipeline table) to the cycle in which the last of its lanes writes the
+frame into the stack (lane stage 2), 15 cycles by design. The RTL asserts
+the fixed offsets on both sides of the frame capture. To measure the bound
+on real traffic, ``tb/rtu_step_monitor.sv`` runs as a second top beside the
+testbench on the workload run. It follows every hit packet through the
+node reads and the lane pipelines by hierarchical names, which is why it
+is never part of the sign-off bench (that bench may only drive the ports).
+It prints the longest time in cycles and the longest time less the stalled
+cycles within it. A stall adds exactly its stalled cycles, so the second
+figure is the one held to 18 cycles. Misses are not timed, because a
+missed packet is replayed as a new read after its fill.
+
+On the workload run (commit of this check) the monitor timed 6,078 hit
+packets. All took exactly 15 cycles without their stalled cycles. 2,632 of
+them were stalled on the way, and the longest with its stall took 1,778
+cycles, in the phase where ``leaf_ready`` is held low on purpose.
+
+Stalled standard-cell power
+---------------------------
+
+Full load is the workload's steady window (FIGURE ``steady_start_ns`` to
+``steady_end_ns``) and the stalled case is its window with ``leaf_ready``
+held low and packets held (``stall_start_ns`` to ``stall_end_ns``). Each
+level's sign-off configuration takes the window from the variable
+``window`` (``steady`` by default), so that ``signoff run ... --only power
+-D window=stall`` gives the stalled figures with the same netlist,
+parasitics and corner. Standard-cell power is the report's ``power_mw``
+less ``macro_power_mw``. The tile's figures come from copy 0 and count
+eight times, and the top's from its own report, whose macro power holds
+the SRAMs and the tiles. The stalled total must be at most 15% of the
+steady total.
+
+Clock-path slew
+---------------
+
+None of the four constraint files (``rtu_tile_func``, ``rtu_tile_shift``,
+``rtu_top_func``, ``rtu_top_shift``) sets ``set_max_transition``, neither
+on clock paths nor on data. There is thus no clock-path slew limit of the
+project's own to measure on the final layout. Sign-off's own clock check
+still holds every clock pin to 60 ps at the typical corner on ASAP7, and
+the Liberty limits hold every pin. If a ``-clock_path`` limit is added to
+a constraint file, it needs a script of its own that reads the slew at
+every pin of the clock tree at each corner and mode and fails where one
+is over.
