@@ -48,8 +48,8 @@ the figures below are placement figures.
      - workload run
    * - stalled standard-cell power
      - at most 15% of full load
-     - not measured, see below
-     -
+     - tile 2.1%, top not measured
+     - sign-off power check, routed tile
    * - clock-path slew
      - none set
      - not checked, see below
@@ -126,6 +126,41 @@ less ``macro_power_mw``. The tile's figures come from copy 0 and count
 eight times, and the top's from its own report, whose macro power holds
 the SRAMs and the tiles. The stalled total must be at most 15% of the
 steady total.
+
+So far only the tile has been measured, on a routed tile built from
+commit 1b9d59a with the scan-enable net names of commit 451610c (sign-off
+1.6d, power check alone, corner TT, runs ``power_tile_steady`` and
+``power_tile_stall``). All pins were annotated in both windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tile, copy 0
+     - Total (mW)
+     - Macro (mW)
+     - Standard cells (mW)
+     - Window (ns)
+   * - steady, full load
+     - 25.206
+     - 4.739
+     - 20.467
+     - 11,125
+   * - stalled, packets held
+     - 5.084
+     - 4.658
+     - 0.426
+     - 1,332
+
+The tile's standard cells draw 2.1% of their full-load power while
+stalled, because every pipeline stage is clock-gated and what remains is
+mostly leakage and the clock tree up to the gates (the report gives
+0.217 mW of leakage and 0.254 mW of clock power, macros included). The top has not been routed, so its own standard cells are not
+measured. They are the larger part of the stalled figure, since the lane
+logic after the frame capture, the ports and the per-ray state run
+outside the stall, and the check therefore stays open. The ray table's
+power is a Liberty and stated-power estimate (1.5 mW per macro), which
+is excluded here as macro power.
 
 Clock-path slew
 ---------------
