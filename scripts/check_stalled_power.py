@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the standard-cell power of the stalled window with that of the steady window (full load).
-
-Each level is given as a pair of sign-off reports, steady then stalled. Standard-cell power is the total less
-the macros' power. A tile's figures count once for each of the eight copies."""
+"""Holds the stalled standard-cell power to its share of full load, from sign-off's power reports."""
 import argparse
 import json
 import os
@@ -30,12 +27,15 @@ def standard_cell_mw(path):
         raise SystemExit("FAULT: %s gives no %s" % (path, ", ".join(missing)))
     if figures["workload_ns"] <= 0:
         raise SystemExit("FAULT: %s has an empty window" % path)
+
+    # Standard cells: total less macros
     return figures["power_mw"] - figures["macro_power_mw"], figures["workload_ns"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tile", nargs=2, metavar=("STEADY", "STALLED"), required=True)
+    parser.add_argument("--tile", nargs=2, metavar=("STEADY", "STALLED"), required=True,
+                        help="the tile's reports, counted once for each of its eight copies")
     parser.add_argument("--top", nargs=2, metavar=("STEADY", "STALLED"))
     arguments = parser.parse_args()
 
