@@ -44,8 +44,8 @@ the figures below are placement figures.
      -
    * - node read to frames written
      - at most 18 cycles
-     - 15 cycles, 6,078 packets
-     - workload run
+     - 15 cycles
+     - workload, stall_pulses and cold_cache runs
    * - stalled standard-cell power
      - at most 15% of full load
      - tile 2.1%, top not measured
@@ -107,10 +107,33 @@ cycles within it. A stall adds exactly its stalled cycles, so the second
 figure is the one held to 18 cycles. Misses are not timed, because a
 missed packet is replayed as a new read after its fill.
 
-On the workload run (commit of this check) the monitor timed 6,078 hit
-packets. All took exactly 15 cycles without their stalled cycles. 2,632 of
-them were stalled on the way, and the longest with its stall took 1,778
-cycles, in the phase where ``leaf_ready`` is held low on purpose.
+The monitor also runs on the stall_pulses and cold_cache runs, where fills
+are written while packets pass. On every run every hit packet took exactly
+15 cycles without its stalled cycles (commit a2a5adf and later).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Run
+     - Hit packets
+     - Stalled on the way
+     - Longest with stalls (cycles)
+   * - workload
+     - 6,078
+     - 2,632
+     - 1,778
+   * - stall_pulses
+     - 2,814
+     - 700
+     - 52
+   * - cold_cache
+     - 1,513
+     - 532
+     - 42
+
+The longest workload packet waited through the phase in which
+``leaf_ready`` is held low on purpose.
 
 Stalled standard-cell power
 ---------------------------

@@ -46,7 +46,9 @@ final-floorplan:
 	@echo "floorplan of $(FLOORPLAN_DEF)"
 	python3 scripts/check_floorplan.py $(DESIGN_NAME) $(FLOORPLAN_DEF)
 
-# Node read to frames written, timed by a monitor beside the bench on the workload run
+# Node read to frames written, timed by a monitor beside the bench on the workload run, and on the runs with
+# fills during stall pulses and from a cold cache
+STEP_RUNS = workload stall_pulses cold_cache
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rtu_top.json'))['bench']['files']))")
 STEP_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*.sv tb/cells/*.v)) $(BENCH_FILES) \
   tb/rtu_step_monitor.sv
@@ -54,9 +56,11 @@ STEP_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*
 target-step-bound:
 	@mkdir -p $(TARGETS)/step
 	@printf '%s\n' $(STEP_FILES) > $(TARGETS)/step/files.f
-	tools/simulate_monitor.sh $(TARGETS)/step/workload.log $(TARGETS)/step/files.f rtu_step_monitor \
-	  +test=workload +period_ns=0.888889
-	python3 scripts/check_step_bound.py $(TARGETS)/step/workload.log
+	@for run in $(STEP_RUNS); do \
+	  echo "run $$run"; \
+	  tools/simulate_monitor.sh $(TARGETS)/step/$$run.log $(TARGETS)/step/files.f rtu_step_monitor \
+	    +test=$$run +period_ns=0.888889 && python3 scripts/check_step_bound.py $(TARGETS)/step/$$run.log || exit 1; \
+	done
 
 # Standard-cell power of the stalled window against the steady one, from sign-off's power check of each level
 # and window on the final layouts. A run that fails leaves a report that the comparison rejects.
