@@ -11,45 +11,42 @@ the step bound needs a simulation and the power comparison two sign-off
 runs.
 
 The DEF checks read the layout that each level's sign-off configuration
-judges (its ``def`` file). Until routing lands that is the placement, so
-the figures below are placement figures.
+judges (its ``def`` file). The table gives the figures on the placements
+of runs r02 and r07 and on the routed tile and top built from commit
+a964376.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 22 28
+   :widths: 30 18 26 26
 
    * - Target
      - Limit
-     - Measured
-     - Source
+     - Placed (r02, r07)
+     - Routed (a964376)
    * - channels between tiles
      - at most 12 um
      - 9.99 to 10.04 um
-     - top placement (r07)
+     - 11.50 um
    * - SLVT share, tile / top / macro
      - at most 28%
      - 4.65% / 11.32% / 6.53%
-     - placements (r02, r07)
+     - 4.57% / 10.98% / 6.28%
    * - placed cells, 8 tiles and top
      - 216,000 within 10%
      - 410,620, missed
-     - placements (r02, r07)
-   * - tile utilization, placed
+     - 457,506, missed
+   * - tile utilization
      - 58% within 2 points
      - 58.3%
-     - tile placement (r02)
-   * - tile utilization, routed
-     - 58% within 2 points
-     - not checked, no routed tile
-     -
+     - 60.03%, missed
    * - node read to frames written
      - at most 18 cycles
-     - 15 cycles
-     - workload, stall_pulses and cold_cache runs
+     - 15 cycles (RTL, three runs)
+     -
    * - stalled standard-cell power
      - at most 15% of full load
+     -
      - tile 2.1%, top not measured
-     - sign-off power check, routed tile
    * - clock-path slew
      - none set
      - not checked, see below
@@ -76,9 +73,9 @@ macro, where the tile counts eight times. Each must be at most 28%.
 The architecture asks for about 216,000 placed cells, eight tiles and the
 top. We read "about" as within 10% (194,400 to 237,600), because the
 estimate was made before synthesis from a cell count per function, and
-synthesis settings alone move a count by more than that. The current
-count is 8 × 36,838 + 115,916 = 410,620, 90% over the estimate, so this
-check fails. The miss stands in the pending list as ``placed_cells``
+synthesis settings alone move a count by more than that. The placed
+count is 8 × 36,838 + 115,916 = 410,620, 90% over the estimate, and the
+routed count 8 × 41,934 + 122,034 = 457,506, so this check fails. The miss stands in the pending list as ``placed_cells``
 (see Cell count and outline).
 
 Tile utilization
@@ -89,7 +86,9 @@ The floorplan check holds the tile to 58% within 2 points at placement
 same check again on the tile's routed DEF, because filler is left out of
 the count but buffers added in routing repair are not. While the tile's
 sign-off configuration still names its placement, this part fails with a
-message that no routed tile exists.
+message that no routed tile exists. The routed tile of commit a964376
+holds 60.03% of its core, so repair after routing takes it just past the
+limit, where an earlier route of the same outline held 59.4%.
 
 Node read to frames written
 ---------------------------
@@ -178,10 +177,17 @@ commit 1b9d59a with the scan-enable net names of commit 451610c (sign-off
 The tile's standard cells draw 2.1% of their full-load power while
 stalled, because every pipeline stage is clock-gated and what remains is
 mostly leakage and the clock tree up to the gates (the report gives
-0.217 mW of leakage and 0.254 mW of clock power, macros included). The top has not been routed, so its own standard cells are not
-measured. They are the larger part of the stalled figure, since the lane
-logic after the frame capture, the ports and the per-ray state run
-outside the stall, and the check therefore stays open. The ray table's
+0.217 mW of leakage and 0.254 mW of clock power, macros included). The top's own standard cells are not measured yet. On the routed top of
+commit a964376 (runs ``power_top_steady`` and ``power_top_stall``) the
+power check stops when the timer reads the extracted parasitics, because
+the net ``_022420_`` (tile 7's ``frame_valid`` to its load buffer) has no
+connections in them::
+
+  [ERROR STA-1670] .../parasitics/TT.spef line 2775152, syntax error
+
+The top's cells are likely the larger part of the stalled figure, since
+the lane logic after the frame capture, the ports and the per-ray state
+run outside the stall, so the check stays open. The ray table's
 power is a Liberty and stated-power estimate (1.5 mW per macro), which
 is excluded here as macro power.
 
