@@ -6,9 +6,10 @@ level, but several of the specification's targets span both levels or
 need a definition of their own. ``make targets`` runs a check for each of
 them on the current build, and fails if any target is missed or cannot be
 checked. ``make targets-reject`` shows every check rejecting a bad input
-written by ``tests/cases/gen_target_cases.py``. Neither runs in CI, since
-the step bound needs a simulation and the power comparison two sign-off
-runs.
+written by ``tests/cases/gen_target_cases.py`` and takes a few seconds.
+``make targets`` is not part of CI, because the step bound needs three
+simulations (about 40 s) and the power comparison four sign-off runs of
+20 to 30 minutes each.
 
 The DEF checks read the layout that each level's sign-off configuration
 judges (its ``def`` file). The table gives the figures on the placements
