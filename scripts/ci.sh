@@ -37,8 +37,10 @@ stitched=build/rtu_tile/7_scan_stitch.v
 step tile-scan-shift make scan-shift LEVEL=tile NETLIST=$stitched TILE_NETLIST=$stitched
 step scan-shift-rejects make scan-shift-fails TILE_NETLIST=$stitched
 
-# The skew check's rejection of arrivals over its limits
+# The rejection of bad inputs by the skew check and by the target checks (channels, SLVT share, cell count,
+# utilization, step bound and stalled power)
 step skew-check-rejects make check-skew-fails
+step target-checks-reject make targets-reject
 
 # No control output of the top unknown after its resets, and the check's rejection of a missing reset
 step reset-x make reset-x
