@@ -1,3 +1,4 @@
+# Written by tests/cases/gen_floorplan_case.py
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
