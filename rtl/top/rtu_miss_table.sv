@@ -1,6 +1,8 @@
 // Miss entries: a packet that missed waits here with its rays until its node is filled
 //
-// Every new packet reserves a free entry when it issues and gives it back if its read hits.
+// Every new packet reserves a free entry in the step after its decision, when its rays are copied
+// in, and gives it back if its read hits. The decision rests in that step, so no other packet can
+// pick the same entry, and the gatherer's decision never reaches the entries' state.
 // On a miss the entry keeps the packet and either owns the fill of its set or, when another
 // entry already owns that set, waits without a request. An owner's fill leads to a replay;
 // when the replay hits, the entry is freed and the waiting entries of the same set replay too,
@@ -161,7 +163,7 @@ module rtu_miss_table
           end else begin
             state[e] <= REQUEST;
           end
-        end else if (issue_new && free_index == 2'(e) && is_free[e]) begin
+        end else if (load_valid && load_index == 2'(e) && is_free[e]) begin
           state[e] <= RESERVED;
         end else if (issue_replay && replay_index == 2'(e) && is_ready[e]) begin
           state[e] <= REPLAY;
@@ -189,6 +191,7 @@ module rtu_miss_table
       end
       if (issue_new) begin
         assert (free_available) else $error("new packet issued without a free miss entry");
+        assert (!load_valid) else $error("new packet issued before the last one took its entry");
       end
     end
   end
