@@ -152,3 +152,6 @@ include flow/timing.mk
 
 # Targets that sign-off does not measure
 include scripts/targets.mk
+
+# Routing, GDS and hand-off views
+include flow/backend.mk

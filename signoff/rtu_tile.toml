@@ -2,9 +2,11 @@
 include = "signoff/rtu_tile.limits.toml"
 design = "designs/rtu_tile.json"
 
+# The routed design goes in as DEF, since the router's own database has a newer schema than the checks read
 [files]
 synth = "build/rtu_tile/synth.v"
-def = "build/rtu_tile/8_placed.def"
+def = "build/rtu_tile/11_final.def"
+gds = "build/rtu_tile/rtu_tile.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

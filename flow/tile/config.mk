@@ -5,9 +5,10 @@ export SDC_FILE = flow/constraints/rtu_tile_func.sdc
 
 # Floorplan
 # The core holds the placed cells and the ray table at 58%. Placement adds the clock tree, repair and hold buffers to
-# the scan netlist, about 5% of its area in the first run. Height over width follows the first cut of 101 by 91 um.
+# the scan netlist, about 9% of its area once hold is repaired at FF (5% with hold at SS alone). Height over width
+# follows the first cut of 101 by 91 um.
 export CORE_UTILIZATION = 58
-export PLACE_GROWTH = 1.05
+export PLACE_GROWTH = 1.09
 export CORE_ASPECT_RATIO = 1.11
 export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t
@@ -26,8 +27,13 @@ export TAP_DISTANCE = 25
 export PDN_PIN_LAYER = M5
 
 # Routing
+# Capacity held back on the lower layers leaves room for pin access, which decides the detailed route's time. Hold is
+# aimed 5 ps above zero at FF after routing, to cover the 4 to 6 ps that a tile loses in flat timing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.3 M4-M5 0.15
+export ROUTED_HOLD_MARGIN = 5
 
 # Scan
 export SCAN_CHAINS = 8

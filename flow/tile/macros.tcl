@@ -16,6 +16,19 @@ foreach inst [$block getInsts] {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set x [expr {[$core xMin] + ([$core dx] - [$master getWidth]) / $site_width * $site_width}]
   set y [expr {[$core yMin] + ([$core dy] - [$master getHeight]) / $row_height * $row_height}]
+
+  # The pins (M4, west edge) must also lie on M4 tracks, or the router finds no way into them. Rows and tracks meet
+  # every few rows, so the macro steps down a row at a time until its first pin is on a track.
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set pin_box [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set steps 0
+  while {[lsearch -exact -integer $tracks [expr {$y + $pin_y}]] < 0} {
+    if {[incr steps] > 16} {
+      error "no row puts [$master getName]'s pins on M4 tracks"
+    }
+    set y [expr {$y - $row_height}]
+  }
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
     -orientation $::env(MACRO_ORIENTATION) -exact
   $inst setPlacementStatus FIRM

@@ -39,8 +39,13 @@ export IO_PLACER_V = M5 M7
 export TAP_DISTANCE = 25
 
 # Routing
+# Signals up to M7 and the supply on M8 and M9; the tiles come with their routed GDS.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4-M7 0.2
+export ROUTED_HOLD_MARGIN = 5
+MACRO_GDS = $(TILE_VIEWS)/rtu_tile.gds
 
 # Scan: chain 15 holds the fabric registers
 export SCAN_CHAINS = 16

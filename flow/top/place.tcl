@@ -1,6 +1,6 @@
 # Top placement with the clock tree and repair, timed at SS; the tiles are sinks with their own insertion delay
 source flow/common/session.tcl
-open_stage $::env(RESULTS_DIR)/7_scan_stitch.def
+open_stage $::env(RESULTS_DIR)/7_scan_stitch.def slow_fast
 
 # Legal placement, scan enable and long nets buffered
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
