@@ -20,7 +20,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement

@@ -140,7 +140,7 @@ proc buffer_scan_enable {block port pitch buffer} {
       set inst [odb::dbInst_create $block $master "${name}_buffer"]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       foreach member $members {
         set iterm [lindex $member 0]
         $iterm disconnect

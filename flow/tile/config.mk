@@ -28,11 +28,14 @@ export PDN_PIN_LAYER = M5
 
 # Routing
 # Capacity held back on the lower layers leaves room for pin access, which decides the detailed route's time. Hold is
-# aimed 5 ps above zero at FF after routing, to cover the 4 to 6 ps that a tile loses in flat timing.
+# aimed 5 ps above zero at FF after routing, to cover the 4 to 6 ps that a tile loses in flat timing. Global routes
+# read hold about 7 ps better than the extracted wires, so it is repaired to 15 ps there: a repair after detailed
+# routing reroutes the changed nets, and one such round left a short at the ray table's pins.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.3 M4-M5 0.15
+export GLOBAL_ROUTE_HOLD_MARGIN = 15
 export ROUTED_HOLD_MARGIN = 5
 
 # Scan
