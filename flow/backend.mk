@@ -15,6 +15,14 @@ route-top: handoff-tile
 handoff-top: route-top
 	$(MAKE) LEVEL=top TILE_VIEWS=$(TILE_HANDOFF) handoff
 
+# The GDS merge must stop on a master without a layout: here an SRAM, with no exception given for it
+.PHONY: check-gds-merge-bad
+check-gds-merge-bad:
+	@if $(PYTHON_EXE) flow/common/merge_gds.py tests/cases/gds_missing_cell.def $(BUILD)/gds_missing_cell.gds \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt "$(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
+	  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds ''; then echo "the GDS merge passed a cell without a layout"; \
+	  exit 1; else echo "rejected as expected"; fi
+
 ifneq ($(LEVEL),)
 SETTINGS += flow/backend.mk
 ROUTE_SCRIPTS = $(addprefix flow/common/,global_route.tcl detail_route.tcl finish.tcl views.tcl)

@@ -1,7 +1,4 @@
-"""Stream a routed DEF to GDS with the cells' own layouts.
-
-Usage: merge_gds.py DEF OUT.gds LYT "LEF ..." "GDS ..." "ALLOWED_EMPTY_REGEX"
-"""
+"""Routed DEF to GDS with the cells' own layouts: merge_gds.py DEF OUT LYT "LEFS" "GDS FILES" [EMPTY_CELL_REGEX]"""
 import os
 import re
 import sys
