@@ -3,7 +3,7 @@
 .PHONY: route-tile handoff-tile route-top handoff-top
 
 route-tile: place-tile
-	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/rtu_tile.gds
+	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/rtu_tile.gds $(BUILD)/rtu_tile/route_clean.ok
 handoff-tile: route-tile
 	$(MAKE) LEVEL=tile handoff
 
@@ -11,7 +11,7 @@ handoff-tile: route-tile
 TILE_HANDOFF = $(BUILD)/rtu_tile/handoff
 route-top: handoff-tile
 	$(MAKE) LEVEL=top TILE_VIEWS=$(TILE_HANDOFF) $(BUILD)/rtu_top/8_placed.def $(BUILD)/rtu_top/check_floorplan.ok
-	$(MAKE) LEVEL=top TILE_VIEWS=$(TILE_HANDOFF) $(BUILD)/rtu_top/rtu_top.gds
+	$(MAKE) LEVEL=top TILE_VIEWS=$(TILE_HANDOFF) $(BUILD)/rtu_top/rtu_top.gds $(BUILD)/rtu_top/route_clean.ok
 handoff-top: route-top
 	$(MAKE) LEVEL=top TILE_VIEWS=$(TILE_HANDOFF) handoff
 
@@ -55,10 +55,17 @@ $(R)/$(DESIGN_NAME).gds: $(R)/11_final.odb flow/common/merge_gds.py
 	  "$(CELL_GDS) $(MACRO_GDS)" 'fake(ram|regfile).*' > $(R)/logs/gds.log 2>&1 || { tail -20 $(R)/logs/gds.log; exit 1; }
 	@tail -1 $(R)/logs/gds.log
 
+# The final stage leaves router markers and wiring faults (loops aside) in 11_final.faults. The GDS is written
+# either way, for the sign-off checks to place them, and the route fails here.
+$(R)/route_clean.ok: $(R)/11_final.odb
+	@read markers wiring < $(R)/11_final.faults && echo "$(DESIGN_NAME): $$markers router markers, $$wiring wiring faults" \
+	  && [ "$$markers" -eq 0 ] && [ "$$wiring" -eq 0 ]
+	@touch $@
+
 # Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in one folder
 H := $(R)/handoff
 handoff: $(H)/$(DESIGN_NAME).lef
-$(H)/$(DESIGN_NAME).lef: $(R)/$(DESIGN_NAME).gds flow/common/views.tcl $(SDC_FILE)
+$(H)/$(DESIGN_NAME).lef: $(R)/$(DESIGN_NAME).gds $(R)/route_clean.ok flow/common/views.tcl $(SDC_FILE)
 	@mkdir -p $(H)
 	grep -v set_driving_cell $(SDC_FILE) > $(H)/views.sdc
 	CORNER=SS VIEWS_DIR=$(H) SDC_FILE=$(H)/views.sdc $(LAYOUT) flow/common/views.tcl > $(R)/logs/views_SS.log 2>&1 \

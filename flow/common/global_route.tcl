@@ -11,16 +11,23 @@ foreach {layers share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set congestion $::env(RESULTS_DIR)/logs/9_congestion.rpt
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# Repair on the global routes
+# Repair on the global routes, of the kinds that the level's settings name
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set repairs $::env(GLOBAL_ROUTE_REPAIRS)
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN)
+if {"design" in $repairs} {
+  repair_design
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -skip_pin_swap
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_placement

@@ -43,9 +43,16 @@ export TAP_DISTANCE = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4-M7 0.2
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.2 M4-M7 0.1
 export GLOBAL_ROUTE_HOLD_MARGIN = 15
 export ROUTED_HOLD_MARGIN = 5
+# At the placement of r09 the top misses setup by 234 ps and 8% of the die overflows at global route, and repair
+# there ran over 25 minutes without a first round. It is routed without repair and with the overflow accepted, and
+# the router stops after 40 minutes, to give a first GDS and the sign-off's list of faults.
+export GLOBAL_ROUTE_ARGS = -allow_congestion
+export GLOBAL_ROUTE_REPAIRS =
+export DETAIL_ROUTE_TIME_LIMIT = 2400
+export ROUTED_REPAIR = 0
 MACRO_GDS = $(TILE_VIEWS)/rtu_tile.gds
 
 # Scan: chain 15 holds the fabric registers

@@ -16,11 +16,69 @@ proc place_on_grid {inst x y orientation} {
   set y [expr {[$core yMin] + round(($y * $um - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
     -orientation $orientation -exact
+  lassign [track_shift $block $inst [$site getWidth] [$site getHeight]] dx dy
+  set x [expr {$x + $dx}]
+  set y [expr {$y + $dy}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+    -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - round($halo_x * $um)}] [expr {[$box yMin] - round($halo_y * $um)}] \
     [expr {[$box xMax] + round($halo_x * $um)}] [expr {[$box yMax] + round($halo_y * $um)}]
   puts "macros: [$inst getName] at [expr {double($x) / $um}] [expr {double($y) / $um}] $orientation"
+}
+
+# A macro's pins must lie on their layer's tracks, or the router finds no way into them. This gives the shift by whole
+# sites and rows, the smallest first, that puts every signal pin there: pins on vertical layers fix x, the others y.
+proc track_shift {block inst site_width row_height} {
+  set positions {x {} y {}}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      dict lappend positions x [list [$layer getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    } else {
+      dict lappend positions y [list [$layer getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set shift {}
+  foreach axis {x y} step [list $site_width $row_height] {
+    set found ""
+    foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set delta [expr {$offset * $step}]
+      set fits 1
+      foreach pin [dict get $positions $axis] {
+        lassign $pin name position
+        if {![on_track $block $name $axis [expr {$position + $delta}]]} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        set found $delta
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "no shift puts the pins of [$inst getName] on tracks in $axis"
+    }
+    lappend shift $found
+  }
+  return $shift
+}
+
+# Whether a coordinate lies on a track of the layer, for the layer's own direction
+proc on_track {block layer axis position} {
+  global track_sets
+  if {![info exists track_sets($layer,$axis)]} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set track_sets($layer,$axis) [dict create {*}[concat {*}[lmap track $tracks { list $track 1 }]]]
+  }
+  dict exists $track_sets($layer,$axis) $position
 }
 
 # Macros by kind, each with the indexes of its name (lane, word, bank)
