@@ -1,10 +1,17 @@
 # Muscovite-RTU top level: sign-off configuration that follows the implementation
 include = "signoff/rtu_top.limits.toml"
 design = "designs/rtu_top.json"
+patience = 3
+
+# The routed design goes in as DEF, since the router's own database has a newer schema than the checks read. The
+# tile's views are its hand-off folder; -D tile_views=build/rtu_tile names the placed tile's views instead.
+[vars]
+tile_views = "build/rtu_tile/handoff"
 
 [files]
 synth = "build/rtu_top/synth.v"
-def = "build/rtu_top/8_placed.def"
+def = "build/rtu_top/11_final.def"
+gds = "build/rtu_top/rtu_top.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -20,8 +27,9 @@ model = ["macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rtu_tile"
-lef = "build/rtu_tile/rtu_tile.lef"
-lib = { slow = "build/rtu_tile/rtu_tile_SS.lib", typical = "build/rtu_tile/rtu_tile_TT.lib", fast = "build/rtu_tile/rtu_tile_FF.lib" }
+lef = "$tile_views/rtu_tile.lef"
+lib = { slow = "$tile_views/rtu_tile_SS.lib", typical = "$tile_views/rtu_tile_TT.lib", fast = "$tile_views/rtu_tile_FF.lib" }
+gds = "$tile_views/rtu_tile.gds"
 
 [[mode]]
 name = "func"
