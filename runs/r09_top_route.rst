@@ -44,7 +44,7 @@ WNS of -234 ps is worse than r07's -138 ps, which stands in the pending list: th
 (22,000 hold buffers, mostly on scan hops), buffers every port, and times the tiles by their routed views.
 
 The sign-off run on this layout (every group but drc, 3 jobs) had not ended when this record was written. Of the
-checks that had, lock, design, placement, coverage and bench passed, and size stayed open as listed. The others
+checks that had, lock, design, placement, coverage, bench and power passed, and size stayed open as listed. The others
 failed on items that the layout does not decide (``signoff/rtu_top_r09.txt`` has the lines):
 
 - structure: 44 constant outputs and 22 unread inputs, without [[allow]] entries.
@@ -54,6 +54,6 @@ failed on items that the layout does not decide (``signoff/rtu_top_r09.txt`` has
 - gatesim: the synthesized netlist passed every run. The routed netlist failed from two of its three random starts,
   on the tile's assertion that packet reads never come in consecutive cycles. The cause is not found yet.
 
-Slack, clocks, electrical, routing, grid, power, IR drop, LVS and the record had not reported, and drc was stopped
+Slack, clocks, electrical, routing, grid, IR drop, LVS and the record had not reported, and drc was stopped
 after 25 minutes: the deck cut the die into 356 windows and took over 2 minutes each on 2 threads. Each failure
 stands in the pending list.
