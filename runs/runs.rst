@@ -18,8 +18,9 @@ r05    rtu_top    a8bd9f8     bench          n/a       n/a         n/a      n/a 
 r06    rtu_top    3ff7ad5     placement      -297      -40.3       +2.9     not run   n/a   n/a        ``r06_clock_taps.rst``
 r07    rtu_top    ba213dd     placement      -138      -8.9        +1.9     not run   n/a   17,707     ``r07_top_paths.rst``
 r08    rtu_tile   feef3a0     sign-off       +49.6     0           +9.8     3         0     5,692      ``r08_tile_route.rst``
-r10    rtu_top    ba213dd     placement      -152      -8.7        +5.6     not run   n/a   18,171     ``r10_clock_trunk.rst``
-r12    rtu_top    f97f1c3     placement      -67       -2.07       +8.2     not run   n/a   19,975     ``r12_port_placement.rst``
 r08b   rtu_tile   feef3a0     sign-off part  +42.5     0           +10.5    13        0     5,728      ``r08_tile_route.rst``
 r09    rtu_top    feef3a0     GDS            -400      -171.3      -51.3    693       5,273 18,030     ``r09_top_route.rst``
+r10    rtu_top    ba213dd     placement      -152      -8.7        +5.6     not run   n/a   18,171     ``r10_clock_trunk.rst``
+r11    rtu_top    feef3a0     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r11_throughput.rst``
+r12    rtu_top    f97f1c3     placement      -67       -2.07       +8.2     not run   n/a   19,975     ``r12_port_placement.rst``
 ====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
