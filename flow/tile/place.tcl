@@ -4,7 +4,7 @@ open_stage $::env(RESULTS_DIR)/7_scan_stitch.def slow_fast
 
 # Legal placement, ports, scan enable and long nets buffered. Every port that switches gets a buffer of its own, so
 # that the level above sees one known load and drive there.
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -skip_io
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
