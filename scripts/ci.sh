@@ -53,7 +53,7 @@ step floorplan-check-rejects make check-floorplan-bad
 # Constraints and taps of each level before routing
 step tile-early signoff run signoff/rtu_tile.toml --early build/rtu_tile/8_placed.def -j "$threads" --out $out/ci_tile_early
 step top-synthesis make synth-top THREADS="$threads"
-step top-early signoff run signoff/rtu_top.toml --early build/rtu_top/synth.v -j "$threads" --out $out/ci_top_early
+step top-early signoff run signoff/rtu_top.toml --early build/rtu_top/synth.v -D tile_views=build/rtu_tile -j "$threads" --out $out/ci_top_early
 
 # Documents build without errors
 step documents python3 scripts/check_docs.py doc/*.rst README.rst
