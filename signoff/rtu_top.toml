@@ -7,6 +7,7 @@ patience = 3
 # tile's views are its hand-off folder; -D tile_views=build/rtu_tile names the placed tile's views instead.
 [vars]
 tile_views = "build/rtu_tile/handoff"
+window = "steady"
 
 [files]
 synth = "build/rtu_top/synth.v"
@@ -58,9 +59,6 @@ text = ["(writers & (writers - 6'd1)) != 6'd0"]
 reason = "each writer acts only on rays in its own source states and a ray holds one state, so no input brings two writers onto one ray; the branch only feeds the assertion that checks this"
 
 # Full load is the workload's steady window; -D window=stall gives the stalled window with packets held
-[vars]
-window = "steady"
-
 [power]
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
