@@ -65,3 +65,9 @@ window = "steady"
 [power]
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
+
+# Node bits 384 to 511 and 896 to 1023 are reserved in the node format, so the tile reads bits 0 to 383 of each beat
+[[allow]]
+what = "unread_input"
+names = ["beat_data[384]", "beat_data[385]", "beat_data[386]", "beat_data[387]", "beat_data[388]", "beat_data[389]", "beat_data[390]", "beat_data[391]", "beat_data[392]", "beat_data[393]", "beat_data[394]", "beat_data[395]", "beat_data[396]", "beat_data[397]", "beat_data[398]", "beat_data[399]", "beat_data[400]", "beat_data[401]", "beat_data[402]", "beat_data[403]", "beat_data[404]", "beat_data[405]", "beat_data[406]", "beat_data[407]", "beat_data[408]", "beat_data[409]", "beat_data[410]", "beat_data[411]", "beat_data[412]", "beat_data[413]", "beat_data[414]", "beat_data[415]", "beat_data[416]", "beat_data[417]", "beat_data[418]", "beat_data[419]", "beat_data[420]", "beat_data[421]", "beat_data[422]", "beat_data[423]", "beat_data[424]", "beat_data[425]", "beat_data[426]", "beat_data[427]", "beat_data[428]", "beat_data[429]", "beat_data[430]", "beat_data[431]", "beat_data[432]", "beat_data[433]", "beat_data[434]", "beat_data[435]", "beat_data[436]", "beat_data[437]", "beat_data[438]", "beat_data[439]", "beat_data[440]", "beat_data[441]", "beat_data[442]", "beat_data[443]", "beat_data[444]", "beat_data[445]", "beat_data[446]", "beat_data[447]", "beat_data[448]", "beat_data[449]", "beat_data[450]", "beat_data[451]", "beat_data[452]", "beat_data[453]", "beat_data[454]", "beat_data[455]", "beat_data[456]", "beat_data[457]", "beat_data[458]", "beat_data[459]", "beat_data[460]", "beat_data[461]", "beat_data[462]", "beat_data[463]", "beat_data[464]", "beat_data[465]", "beat_data[466]", "beat_data[467]", "beat_data[468]", "beat_data[469]", "beat_data[470]", "beat_data[471]", "beat_data[472]", "beat_data[473]", "beat_data[474]", "beat_data[475]", "beat_data[476]", "beat_data[477]", "beat_data[478]", "beat_data[479]", "beat_data[480]", "beat_data[481]", "beat_data[482]", "beat_data[483]", "beat_data[484]", "beat_data[485]", "beat_data[486]", "beat_data[487]", "beat_data[488]", "beat_data[489]", "beat_data[490]", "beat_data[491]", "beat_data[492]", "beat_data[493]", "beat_data[494]", "beat_data[495]", "beat_data[496]", "beat_data[497]", "beat_data[498]", "beat_data[499]", "beat_data[500]", "beat_data[501]", "beat_data[502]", "beat_data[503]", "beat_data[504]", "beat_data[505]", "beat_data[506]", "beat_data[507]", "beat_data[508]", "beat_data[509]", "beat_data[510]", "beat_data[511]"]
+reason = "bits 384 to 511 of each beat carry the node's reserved fields (node bits 511:384 and 1023:896)"

@@ -62,3 +62,50 @@ reason = "each writer acts only on rays in its own source states and a ray holds
 [power]
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
+
+# Fields that the port formats fix or leave unused (interface specification, sections Ray done, Leaf port, t_max
+# update and Registers)
+[[allow]]
+what = "constant_output"
+names = ["done_data[11]", "done_data[12]", "done_data[13]", "done_data[14]", "done_data[15]", "done_data[16]", "done_data[17]", "done_data[18]", "done_data[19]", "done_data[20]", "done_data[21]", "done_data[22]", "done_data[23]", "done_data[24]", "done_data[25]", "done_data[26]", "done_data[27]", "done_data[28]", "done_data[29]", "done_data[30]", "done_data[31]", "leaf_data[41]", "leaf_data[42]", "leaf_data[43]", "leaf_data[44]", "leaf_data[45]", "leaf_data[46]", "leaf_data[47]", "leaf_data[48]", "leaf_data[49]", "leaf_data[50]", "leaf_data[51]", "leaf_data[52]", "leaf_data[53]", "leaf_data[54]", "leaf_data[55]", "leaf_data[56]", "leaf_data[57]", "leaf_data[58]", "leaf_data[59]", "leaf_data[60]", "leaf_data[61]", "leaf_data[62]", "leaf_data[63]"]
+reason = "the upper fields of the done and leaf reports are zero by the port formats"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "tmax_data[42]", "tmax_data[43]", "tmax_data[44]", "tmax_data[45]", "tmax_data[46]", "tmax_data[47]"]
+reason = "word accesses only, no burst or protection handling, no register field in bits 6 to 1, and the t_max update's bits 47 to 42 are ignored by its format"
+
+# Crossings between clk, hclk and the asynchronous resets (specification, section Clocks, resets and modes)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_settings.u_handshake.acknowledge", "u_control.u_settings.u_handshake.request", "u_control.u_status.u_handshake.acknowledge", "u_control.u_status.u_handshake.request"]
+reason = "the request and acknowledge levels of the two four-phase handshakes, each through rtu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_control.u_fabric_reset.first_stage", "u_control.u_fabric_reset.second_stage"]
+reason = "the fabric reset, asserted asynchronously and released through rtu_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_control.u_compute_reset.first_stage", "u_control.u_compute_reset.second_stage"]
+reason = "the compute reset, asserted asynchronously and released through rtu_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_compute_reset.second_stage"]
+reason = "the synchronized compute reset, read in the hclk domain for the status bit through rtu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status.u_handshake.held_data"]
+to = ["u_control.u_status.counter_copies", "u_control.u_status.status_busy", "u_control.u_status.status_fill", "u_control.u_status.status_invalidate"]
+reason = "status and counters held by the clk side while the synchronized request is up, taken on the hclk side under it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_settings.u_handshake.held_data"]
+to = ["u_control.u_settings.cfg_bvh_base", "u_control.u_settings.cfg_enable", "u_control.u_settings.cfg_invalidate"]
+reason = "settings held by the hclk side while the synchronized request is up, taken on the clk side under it"
