@@ -1021,32 +1021,137 @@ carries its power mesh on M8 and M9, fed from bump points on M9.
 Clock tree
 ==========
 
-The clock enters at the south centre, runs up the channel between tiles 5
-and 6 to the band centre, and spreads along the band as a balanced trunk
-with one tap under each tile pair. Each tap feeds the clock pins of its two
-tiles (at the middle of each tile's band edge) and the band's registers and
-macros there. The top's leaves are balanced to the tiles' internal
-insertion delay, so skew across all tiles and the top stays within 100 ps.
-The beat and stall registers and the tile flops that capture them are
-within 40 ps of each other.
+The compute clock enters at the ``clk`` pin in the middle of the south edge. A trunk of BUFx12 buffers, placed
+by the placement script from the positions of the die, the clock pin and the tiles (``g_tile[i].u_tile``), runs
+straight up the channel between tiles 5 and 6 to the centre of the band. From there one branch buffer runs east
+and one west, each to the middle of its two tile pairs, and each branch feeds two taps, one under each tile pair.
+Every path from the pin to a tap has the same buffers and the same wire length, so the four taps see the clock
+within a few picoseconds of each other.
 
-Two groups are clocked early on purpose. The SRAM clock pins are tapped
-about 40 ps early, which covers their 50 ps hold requirement without long
-buffer chains and gives the read paths the same time back. The L1 output
-registers (``l1_req_valid``, ``l1_req_addr``, ``l1_rsp_ready``) are clocked
-from a tap on the trunk as it reaches the band centre, so that their
-insertion delay fits the L1 output budget (review finding S6, derived
-below). The ICGs of the tile pipeline also see the clock before the flops
-they gate, and the stall's budget is shortened by that difference.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
 
-The trees as placed do not meet this yet. The tile's clock latency after
-its placement (run r02) is 269 to 289 ps with 20 ps of skew, well above the
-tile's maximum insertion delay, which is derived in the section L1 output
-budget and insertion delay below. The top's placement (run r03) still uses
-the stock tree instead of the trunk. It gives 293 to 638 ps and 345 ps of
-skew, because the stock tree balances the clock-gate branches, SRAM pins
-and tile pins only coarsely. Both stand open until the trunk is built and
-the tile's tree is shortened.
+   * - Stage
+     - Where
+     - Drives
+   * - ``clock_trunk_0``
+     - inside the port ring, above ``clk``
+     - the trunk up the channel
+   * - ``clock_trunk_1``, ``clock_trunk_2``
+     - the channel between tiles 5 and 6, at most 90 um apart, the last at the band centre
+     - the two branch buffers
+   * - ``clock_branch_west``, ``clock_branch_east``
+     - the band centre line, midway between the two tile pairs of each half
+     - two taps
+   * - ``clock_tap_k``
+     - the band centre line, under tile pair *k* (tiles *k* and *k*\ +4)
+     - the clock pins of both tiles, and the column's leaf buffer
+   * - ``clock_leaf_k``
+     - beside the tap
+     - the tree of column *k*: every register, clock gate and macro of the band nearest that tile pair
+
+The tree builder grows the leaves in two passes. It first builds a tree behind every clock gate, and then a tree
+below each leaf buffer, which it balances against the gated branches that are already in place. It builds
+nothing on the trunk itself. The trunk is estimated on M6 and M7, where it will be routed.
+
+After the trees are built, three steps line the levels up.
+
+1. Each column's registers are brought to the latest column's mean arrival, within 12 ps, by BUFx4 pads ahead of
+   its leaf buffer.
+2. The SRAM clock pins get their own buffers, tapped from their column's tree early enough that the macros see the
+   clock about 40 ps (node cache) or 20 ps (stacks) before the registers around them. This covers the macros'
+   50 ps hold requirement without chains of hold buffers.
+3. Each tile's clock pin gets BUFx2 pads until its arrival plus the tile's own insertion delay (271 ps on average
+   at the tile's placement) meets the mean arrival of the beat and stall registers, which the tile's capture
+   flops must stay within 40 ps of. A pad can only delay a pin, so a tile pin that already arrives late stays late.
+
+The tile and its own tree are unchanged. Its clock pin sits at the middle of the edge that faces the band, so the
+tap is at most about 55 um away.
+
+Early clocks
+------------
+
+Two groups are clocked early on purpose. The SRAM pins are described above. The tile's own clock gates, including
+those that the stall and the lane enables drive, see the clock up to 171 ps (SS) before the mean of the tile's
+capture flops, and the budget of the stall from the tile pin to a clock gate is shortened by that difference.
+
+The L1 output registers (``l1_req_valid``, ``l1_req_addr``, ``l1_rsp_ready``) stay on their column's leaf. The
+placement script can give them a chain of their own from the clock entry (``CLOCK_EARLY_BUFFER``), and that was
+tried. With three SLVT stages over the 350 um from the south pin to the north edge, they were clocked at 168 to
+202 ps, about 400 ps before the other registers. The paths into them then failed by up to 318 ps (the request
+address sum and ``l1_rsp_valid`` into ``l1_rsp_ready``), and because ``l1_req_valid`` and ``l1_rsp_ready`` also
+feed the top's own registers, hold repair put about a dozen buffers on those nets, which made the port paths
+slower than from the leaf. An early clock for these ports therefore needs two changes in the RTL first: a copy of
+each output register that drives only its port, and the request address computed a cycle ahead.
+
+Counted from the edge at the ``clk`` pin, as the section L1 output budget and insertion delay does, the L1
+outputs miss by about 530 ps with the registers on the leaf. The constraints count the port budgets from the mean
+clock arrival at the registers, and there these ports meet. The three stages of the trial chain and their wires
+took 120 to 175 ps over the 350 um from the south pin to the north edge, so the 120 ps of insertion delay that the
+L1 output budget leaves is out of reach from a clock pin on the south edge in any case.
+
+Skew and timing across the levels
+---------------------------------
+
+Two checks of the project's own measure what neither level sees alone. Both read the placed layouts of both levels
+by default, and take a sign-off run's netlists and parasitics in their place through make variables.
+
+``make skew`` writes the clock arrival (midway between early and late) at every register of the top and of the
+tile, at SS and at FF, each level in its own session. A tile register's arrival is its arrival inside the tile
+plus the arrival at that tile's clock pin at the top, for each of the eight tiles. The check fails where the
+arrivals at all these registers spread over more than 100 ps, or where the beat, lane-enable and stall registers
+of the top and the tile flops that capture them spread over more than 40 ps (review findings R9 and R10). The
+tile's clock gates among those endpoints are reported beside the second figure, since their early clock is
+budgeted. Macros are not counted. ``make check-skew-fails`` shows that the check rejects the bad arrivals in
+``tests/cases``.
+
+``make flat-timing`` links the top's netlist with the tile's netlist for all eight copies, reads the top's
+parasitics and the tile's for each copy, and times the whole macro with the top's constraints, setup at SS and hold
+at FF, in the functional and the shift mode. It reports the worst path of each group of tile pins (beat, lane
+enables, stall, ray read, ray write, frame, and scan in the shift mode) and fails on a negative slack in any group,
+on a group with no path, and on a missing input (``make check-flat-timing-fails``). Until the levels are routed,
+the parasitics are estimated from the placement, and the output says so.
+
+Results
+-------
+
+The figures below come from run r14, with parasitics estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - spread of all register arrivals, top and tiles
+     - 100 ps
+     - 57.7 ps
+     - not run
+   * - spread of beat and stall registers and tile capture flops
+     - 40 ps
+     - 52.8 ps, missed
+     - not run
+   * - worst beat path, setup (SS) and hold (FF)
+     - 0 ps
+     - +132.5 ps
+     - +53.6 ps
+   * - worst lane-enable path
+     - 0 ps
+     - +132.6 ps
+     - +117.8 ps
+   * - worst stall path
+     - 0 ps
+     - +224.1 ps
+     - +84.5 ps
+
+Every path across the tile boundary has positive slack in both modes, but the 40 ps bound of review finding R9 is
+missed in r14: the top's tree came out earlier than in the run before it (where the spread was 31.0 ps at SS and
+23.3 ps at FF), and the tile pins, which take no pad, arrive after the beat and stall registers. The skew check stops
+at the SS failure, so FF was not run. Meeting the bound again needs a later clock for the beat and stall registers,
+which have the room for it on their paths into the tiles.
 
 
 Sizes and margins
@@ -1462,19 +1567,223 @@ flips between hit and miss, with every exponent range, the special values,
 stalls of every pattern, t_max updates at their earliest legal spacing and
 resets in mid-traffic, and check every frame against the model.
 
-The project's own scripts cover what the sign-off command does not. The
-floorplan check (utilization, keep-outs, pin sides, macro orientation, scan
-chains and routing layers), the scan shift simulation and the four-state
-reset check are written and run in CI. The others below are not written
-yet:
+The project's own scripts cover what the sign-off command does not: the
+floorplan check (utilization, keep-outs, pin sides, macro orientation,
+scan chains and routing layers), the target checks below (channels, SLVT
+share, placed cell count, tile utilization after routing, the 18-cycle
+bound and stalled power), the skew check and flat timing across both
+levels (section Clock tree), the scan shift simulation and the four-state
+reset check. CI runs the floorplan check, the scan shift simulation of the
+tile, the reset check, and every check's rejection of its bad input.
+``make signoff`` runs them all on the final layouts.
 
-- flat timing across both levels at SS and FF for the beat, lane-enable
-  and stall paths, with the 40 ps skew bound
-- the placed cell count against its estimate and the channel widths
-- the SLVT share, skew across the levels, the tile's insertion delay, the
-  insertion delay at the L1 output registers, and stalled power
-- the STEP_BOUND assertion in the RTL, which the benches exercise but no
-  script reads
+Targets checked by the project's own scripts
+--------------------------------------------
+
+Sign-off measures timing, placement, routing, power and IR drop at each
+level, but several of the specification's targets span both levels or
+need a definition of their own. ``make targets`` runs a check for each of
+them on the current build, and fails if any target is missed or cannot be
+checked. ``make targets-reject`` shows every check rejecting a bad input
+written by ``tests/cases/gen_target_cases.py`` and takes a few seconds.
+``make targets`` is not part of CI, because the step bound needs three
+simulations (about 40 s) and the power comparison four sign-off runs of
+20 to 30 minutes each.
+
+The DEF checks read the layout that each level's sign-off configuration
+judges (its ``def`` file). The table gives the figures on the placements
+of runs r02 and r07 and on the routed tile and top built from commit
+a964376.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Target
+     - Limit
+     - Placed (r02, r07)
+     - Routed (a964376)
+   * - channels between tiles
+     - at most 12 um
+     - 9.99 to 10.04 um
+     - 11.50 um
+   * - SLVT share, tile / top / macro
+     - at most 28%
+     - 4.65% / 11.32% / 6.53%
+     - 4.57% / 10.98% / 6.28%
+   * - placed cells, 8 tiles and top
+     - 216,000 within 10%
+     - 410,620, missed
+     - 457,506, missed
+   * - tile utilization
+     - 58% within 2 points
+     - 58.3%
+     - 60.03%, missed
+   * - node read to frames written
+     - at most 18 cycles
+     - 15 cycles (RTL, three runs)
+     -
+   * - stalled standard-cell power
+     - at most 15% of full load
+     -
+     - tile 2.1%, top not measured
+   * - clock-path slew
+     - none set
+     - not checked, see below
+     -
+
+Channels
+~~~~~~~~
+
+The channel check takes the eight ``rtu_tile`` instances from the top's
+DEF and the tile's width from its LEF. The tiles must stand in two rows of
+four, unturned, and every gap between neighbours in a row (the next tile's
+left edge less this tile's right edge) must lie between 0 and 12 um. The
+band between the rows is the top's own region and is not a channel.
+
+SLVT share and placed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both checks count the logic cells of a level: every instance of an ASAP7
+standard cell, without fill, decap, tap and end-cap cells, macros and tile
+instances. A cell is SLVT when its master ends in ``_ASAP7_75t_SL``. The
+share is taken in the tile, in the top's own logic, and over the whole
+macro, where the tile counts eight times. Each must be at most 28%.
+
+The architecture asks for about 216,000 placed cells, eight tiles and the
+top. We read "about" as within 10% (194,400 to 237,600), because the
+estimate was made before synthesis from a cell count per function, and
+synthesis settings alone move a count by more than that. The placed
+count is 8 × 36,838 + 115,916 = 410,620, 90% over the estimate, and the
+routed count 8 × 41,934 + 122,034 = 457,506, so this check fails. The miss stands in the pending list as ``placed_cells``
+(see Cell count and outline).
+
+Tile utilization
+~~~~~~~~~~~~~~~~
+
+The floorplan check holds the tile to 58% within 2 points at placement
+(``check_floorplan.ok`` in ``make place-tile``). ``make targets`` runs the
+same check again on the tile's routed DEF, because filler is left out of
+the count but buffers added in routing repair are not. While the tile's
+sign-off configuration still names its placement, this part fails with a
+message that no routed tile exists. The routed tile of commit a964376
+holds 60.03% of its core, so repair after routing takes it just past the
+limit, where an earlier route of the same outline held 59.4%.
+
+Node read to frames written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is counted from a packet's node read step (cycle 0 of the
+pipeline table) to the cycle in which the last of its lanes writes the
+frame into the stack (lane stage 2), 15 cycles by design. The RTL asserts
+the fixed offsets on both sides of the frame capture. To measure the bound
+on real traffic, ``tb/rtu_step_monitor.sv`` runs as a second top beside the
+testbench on the workload run. It follows every hit packet through the
+node reads and the lane pipelines by hierarchical names, which is why it
+is never part of the sign-off bench (that bench may only drive the ports).
+It prints the longest time in cycles and the longest time less the stalled
+cycles within it. A stall adds exactly its stalled cycles, so the second
+figure is the one held to 18 cycles. Misses are not timed, because a
+missed packet is replayed as a new read after its fill.
+
+The monitor also runs on the stall_pulses and cold_cache runs, where fills
+are written while packets pass. On every run every hit packet took exactly
+15 cycles without its stalled cycles (commit a2a5adf and later).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Run
+     - Hit packets
+     - Stalled on the way
+     - Longest with stalls (cycles)
+   * - workload
+     - 6,078
+     - 2,632
+     - 1,778
+   * - stall_pulses
+     - 2,814
+     - 700
+     - 52
+   * - cold_cache
+     - 1,513
+     - 532
+     - 42
+
+The longest workload packet waited through the phase in which
+``leaf_ready`` is held low on purpose.
+
+Stalled standard-cell power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full load is the workload's steady window (FIGURE ``steady_start_ns`` to
+``steady_end_ns``) and the stalled case is its window with ``leaf_ready``
+held low and packets held (``stall_start_ns`` to ``stall_end_ns``). Each
+level's sign-off configuration takes the window from the variable
+``window`` (``steady`` by default), so that ``signoff run ... --only power
+-D window=stall`` gives the stalled figures with the same netlist,
+parasitics and corner. Standard-cell power is the report's ``power_mw``
+less ``macro_power_mw``. The tile's figures come from copy 0 and count
+eight times, and the top's from its own report, whose macro power holds
+the SRAMs and the tiles. The stalled total must be at most 15% of the
+steady total.
+
+So far only the tile has been measured, on a routed tile built from
+commit 1b9d59a with the scan-enable net names of commit 451610c (sign-off
+1.6d, power check alone, corner TT, runs ``power_tile_steady`` and
+``power_tile_stall``). All pins were annotated in both windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tile, copy 0
+     - Total (mW)
+     - Macro (mW)
+     - Standard cells (mW)
+     - Window (ns)
+   * - steady, full load
+     - 25.206
+     - 4.739
+     - 20.467
+     - 11,125
+   * - stalled, packets held
+     - 5.084
+     - 4.658
+     - 0.426
+     - 1,332
+
+The tile's standard cells draw 2.1% of their full-load power while
+stalled, because every pipeline stage is clock-gated and what remains is
+mostly leakage and the clock tree up to the gates (the report gives
+0.217 mW of leakage and 0.254 mW of clock power, macros included). The top's own standard cells are not measured yet. On the routed top of
+commit a964376 (runs ``power_top_steady`` and ``power_top_stall``) the
+power check stops when the timer reads the extracted parasitics, because
+the net ``_022420_`` (tile 7's ``frame_valid`` to its load buffer) has no
+connections in them::
+
+  [ERROR STA-1670] .../parasitics/TT.spef line 2775152, syntax error
+
+The top's cells are likely the larger part of the stalled figure, since
+the lane logic after the frame capture, the ports and the per-ray state
+run outside the stall, so the check stays open. The ray table's
+power is a Liberty and stated-power estimate (1.5 mW per macro), which
+is excluded here as macro power.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+None of the four constraint files (``rtu_tile_func``, ``rtu_tile_shift``,
+``rtu_top_func``, ``rtu_top_shift``) sets ``set_max_transition``, neither
+on clock paths nor on data. There is thus no clock-path slew limit of the
+project's own to measure on the final layout. Sign-off's own clock check
+still holds every clock pin to 60 ps at the typical corner on ASAP7, and
+the Liberty limits hold every pin. If a ``-clock_path`` limit is added to
+a constraint file, it needs a script of its own that reads the slew at
+every pin of the clock tree at each corner and mode and fails where one
+is over.
+
 
 Scan shift simulation
 ---------------------
