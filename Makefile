@@ -28,13 +28,20 @@ TOP_RTL = $(TILE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 include scripts/sim.mk
 
-.PHONY: all ci synth-tile place-tile gpl-tile equivalence-tile abstract-tile synth-top place-top check-floorplan-bad \
+.PHONY: all ci signoff views synth-tile place-tile gpl-tile equivalence-tile abstract-tile synth-top place-top check-floorplan-bad \
   check-floorplan-fails run clean FORCE
 all: $(if $(wildcard rtl/tile/rtu_tile.sv),place-tile) $(if $(wildcard rtl/top/rtu_top.sv),place-top)
 
 # The checks of every landing (the README's test command)
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, the sign-off command on each, and the project's own checks on the final layouts
+signoff:
+	scripts/signoff.sh
+
+# Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC under build/*/handoff
+views: handoff-top
 
 synth-tile:
 	$(MAKE) LEVEL=tile $(BUILD)/rtu_tile/synth.v
