@@ -155,7 +155,7 @@ All tile pins sit on the edge that faces the band (about 690 pins).
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - ``rst_n`` is a registered copy of the synchronized compute reset
+     - ``rst_n`` is the compute reset through a synchronizer of the tiles' own
    * - ``stall``
      - in
      - 1
@@ -946,8 +946,12 @@ data, which may be as old as the reset, and takes the next fresh round.
 ``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each
 is asserted asynchronously and released through ``rtu_reset_sync``, and
 every other flop resets synchronously from the synchronized reset, because
-ASAP7 has no scan flop with an asynchronous reset. The tiles get a
-registered copy of the synchronized compute reset. What each reset does at
+ASAP7 has no scan flop with an asynchronous reset. The tiles get the
+compute reset through a synchronizer of their own, so they are in reset
+from the moment ``rst_n`` is asserted and leave it in the same cycle as the
+top's logic. (A registered copy, as at first, left the tiles out of reset
+for the first edge of a gate-level run from a random state, where a packet
+read of the random state tripped the tile's assertions.) What each reset does at
 the ports, and its minimum length, are given in the interface
 specification.
 

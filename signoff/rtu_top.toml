@@ -90,7 +90,7 @@ reason = "the fabric reset, asserted asynchronously and released through rtu_res
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_control.u_compute_reset.first_stage", "u_control.u_compute_reset.second_stage"]
+to = ["u_control.u_compute_reset.first_stage", "u_control.u_compute_reset.second_stage", "u_control.u_tile_reset.first_stage", "u_control.u_tile_reset.second_stage"]
 reason = "the compute reset, asserted asynchronously and released through rtu_reset_sync"
 
 [[crossing]]

@@ -69,9 +69,13 @@ module rtu_control (
     .reset_out_n(rst_hclk_n)
   );
 
-  always_ff @(posedge clk) begin
-    rst_tile_n <= rst_clk_n;
-  end
+  // The tiles get a synchronizer of their own, so that they are in reset from the moment rst_n is
+  // asserted, as the top's logic is, and never see a packet read before their reset has acted
+  rtu_reset_sync u_tile_reset (
+    .clk(clk),
+    .reset_in_n(rst_n),
+    .reset_out_n(rst_tile_n)
+  );
 
   rtu_sync u_compute_running (
     .clk(hclk),
