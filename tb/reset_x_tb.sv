@@ -76,7 +76,7 @@ module reset_x_tb;
 
   rtu_tb_ahb u_ahb (
     .hclk, .hresetn, .hsel, .haddr, .htrans, .hwrite, .hsize, .hburst, .hprot, .hwdata,
-    .hreadyout, .hresp, .hrdata
+    .hready(hreadyout), .hresp, .hrdata
   );
 
   rtu_tb_l1 u_l1 (
