@@ -62,6 +62,12 @@ $(R)/route_clean.ok: $(R)/11_final.odb
 	  && [ "$$markers" -eq 0 ] && [ "$$wiring" -eq 0 ]
 	@touch $@
 
+# Picture of the routed level for the README and runs/, drawn as the placed one
+runs/$(DESIGN_NAME)_routed.png: $(R)/11_final.odb flow/common/picture.tcl
+	PICTURE_DEF=$(R)/11_final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/common/picture.tcl > $(R)/logs/picture_routed.log 2>&1 || { tail -20 $(R)/logs/picture_routed.log; exit 1; }
+	convert $@ -colors 32 $@
+
 # Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in one folder
 H := $(R)/handoff
 handoff: $(H)/$(DESIGN_NAME).lef
