@@ -29,6 +29,12 @@ module rtu_tb;
   localparam int SPECIAL_CASES = 206;
   localparam int SPREAD_CASES = 18;
   localparam logic [22:0] SPECIAL_BASE = 23'h400;
+  localparam int TIE_CASES = 800;
+  localparam logic [22:0] TIE_BASE = 23'h10000;
+  localparam logic [31:0] TIE_LEAVES = 32'h00400000;
+  localparam int LARGE_CASES = 314;
+  localparam logic [22:0] LARGE_BASE = 23'h18000;
+  localparam logic [31:0] LARGE_LEAVES = 32'h00800000;
 
   // Clocks and resets
   real clk_period_ns;
@@ -179,6 +185,8 @@ module rtu_tb;
   bit diverged [SLOTS];
   logic [31:0] tags [SLOTS];
   bit margin_check [SLOTS];
+  bit answer_forced [SLOTS];
+  logic [31:0] forced_tmax [SLOTS];
   logic [7:0] leaf_children [SLOTS];
 
   // Totals since the last compute reset
@@ -257,6 +265,7 @@ module rtu_tb;
       end
       busy[slot] = 1'b0;
       diverged[slot] = 1'b0;
+      answer_forced[slot] = 1'b0;
     end
     dispatched = 0;
     dones = 0;
@@ -458,8 +467,13 @@ module rtu_tb;
           leaf_lanes.push_back(leaf_data[8:6]);
         end
         last_progress = cycle;
-        update_queue.push_back({6'b0, leaf_answer(tags[slot], leaf_data[40:9], walkers[slot].ray[223:192],
-                                                  end_per_256), leaf_data[8:0]});
+        if (answer_forced[slot]) begin
+          update_queue.push_back({6'b0, 1'b0, forced_tmax[slot], leaf_data[8:0]});
+          answer_forced[slot] = 1'b0;
+        end else begin
+          update_queue.push_back({6'b0, leaf_answer(tags[slot], leaf_data[40:9], walkers[slot].ray[223:192],
+                                                    end_per_256), leaf_data[8:0]});
+        end
         update_due.push_back(cycle + longint'($urandom_range(answer_delay_max, answer_delay_min)));
       end
       if (done_valid && done_ready) begin
@@ -1022,10 +1036,19 @@ module rtu_tb;
     end
   endtask
 
+  // The same four levels, then a node with one leaf: its ray waits and resumes with four frames
+  task automatic load_deep_chain(logic [22:0] root);
+    load_overflow_chain(root, 1'b0);
+    for (int copy = 0; copy < 2; copy++) begin
+      node_memory[int'(root) + 32 + copy] = box_node(32'h52000 + 32'(root) + 32'(8 * copy), 8'b0000_0001, 8'h01);
+    end
+  endtask
+
   task automatic test_overflow();
     logic [255:0] ray;
     load_overflow_chain(23'h200, 1'b1);
     load_overflow_chain(23'h300, 1'b0);
+    load_deep_chain(23'h380);
     node_memory[32'h0f0] = box_node(32'h60000, 8'b0000_0111, 8'b0000_0111);
     start();
     end_per_256 = 0;
@@ -1040,6 +1063,16 @@ module rtu_tb;
     drain();
     if (dones_by_status[1] != 16) begin
       fail($sformatf("%0d of 16 rays overflowed", dones_by_status[1]));
+    end
+
+    // A leaf under four frames in every lane, so that each lane resumes a ray at stack depth 4
+    for (int lane = 0; lane < 8; lane++) begin
+      tags[slot_of(lane, 2)] = new_tag();
+      enqueue(box_ray(32'(lane + 40), 23'h380, slot_of(lane, 2)));
+    end
+    drain();
+    if (dones_by_status[0] != 8) begin
+      fail($sformatf("%0d of 8 rays through the deep chain ended without overflow", dones_by_status[0]));
     end
 
     // Slot reuse with a stray update right behind the dispatch, and strays for idle slots
@@ -1293,6 +1326,93 @@ module rtu_tb;
     end
   endtask
 
+  // Cases at the points where a child flips between hit and miss, from the tile testbench's
+  // construction. Every fourth ray first meets a carrier node centred on its origin, whose first
+  // child is a leaf and whose second is the case node. The leaf's answer brings the case's t_max
+  // at once, so the case node is tested with a t_max written through the update path.
+  task automatic tie_cases();
+    logic [255:0] ray;
+    logic [1023:0] node;
+    logic [1023:0] carrier;
+    logic [31:0] other;
+    logic [22:0] index;
+    logic [8:0] slot;
+    int carried;
+    carried = 0;
+    case_seed(32'd11);
+    for (int number = 0; number < TIE_CASES; number++) begin
+      make_case(number % 2 == 1, ray, node, other);
+      index = TIE_BASE + 23'(2 * number);
+      node[151:120] = TIE_LEAVES + 32'(8 * number);
+      node[159:152] = 8'hff;
+      node_memory[int'(index)] = node;
+      slot = 9'((number * 67) % SLOTS);
+      while (reserved[slot]) begin
+        @(posedge clk);
+      end
+      tags[slot] = new_tag();
+      margin_check[slot] = 1'b0;
+      if (number % 4 == 0) begin
+        carrier = box_node(32'(index) - 32'd1, 8'b0000_0011, 8'b0000_0001);
+        carrier[95:0] = ray[95:0];
+        for (int octant = 0; octant < 8; octant++) begin
+          carrier[704 + 24 * octant +: 24] = 24'o76543210;
+        end
+        node_memory[int'(index) + 1] = carrier;
+        answer_forced[slot] = 1'b1;
+        forced_tmax[slot] = ray[223:192];
+        enqueue(dispatch_word(ray[95:0], ray[191:96], FP_INF, index + 23'd1, slot));
+        carried++;
+      end else begin
+        enqueue(dispatch_word(ray[95:0], ray[191:96], ray[223:192], index, slot));
+      end
+    end
+    drain();
+    $display("FIGURE fp_tie_cases %0d", TIE_CASES);
+    $display("FIGURE fp_tie_updates %0d", carried);
+  endtask
+
+  // Both neighbours of an entry that meets an exit set in the large range, at the top of the
+  // exponent range or by an overflowed translation
+  task automatic large_range_cases();
+    logic [255:0] ray;
+    logic [255:0] hit_ray;
+    logic [255:0] miss_ray;
+    logic [255:0] nan_ray;
+    logic [1023:0] node;
+    logic [22:0] index;
+    logic [8:0] slot;
+    bit found;
+    int found_count;
+    found_count = 0;
+    for (int number = 0; number < LARGE_CASES; number++) begin
+      large_case(number, hit_ray, miss_ray, nan_ray, node, found);
+      found_count += int'(found);
+      if (!found) begin
+        $display("large-range case %0d has no flip within reach", number);
+      end
+      index = LARGE_BASE + 23'(number);
+      node[151:120] = LARGE_LEAVES + 32'(8 * number);
+      node[159:152] = 8'hff;
+      node_memory[int'(index)] = node;
+      for (int side = 0; side < ((number % 4 == 0) ? 3 : 2); side++) begin
+        slot = 9'((3 * number + side) * 67 % SLOTS);
+        while (reserved[slot]) begin
+          @(posedge clk);
+        end
+        tags[slot] = new_tag();
+        margin_check[slot] = 1'b0;
+        ray = (side == 0) ? hit_ray : ((side == 1) ? miss_ray : nan_ray);
+        enqueue(dispatch_word(ray[95:0], ray[191:96], ray[223:192], index, slot));
+      end
+    end
+    drain();
+    $display("FIGURE fp_large_ties %0d", found_count);
+    if (found_count < LARGE_CASES * 3 / 4) begin
+      fail($sformatf("only %0d of %0d large-range cases found their flip", found_count, LARGE_CASES));
+    end
+  endtask
+
   task automatic test_fp_special();
     logic [1023:0] nodes [0:SPECIAL_CASES+SPREAD_CASES-1];
     logic [255:0] rays [0:SPECIAL_CASES+SPREAD_CASES-1];
@@ -1324,6 +1444,16 @@ module rtu_tb;
       end
     end
     drain();
+
+    // Every tie case node is a miss, so the L1 and the intersection unit answer quickly
+    answer_delay_min = 0;
+    answer_delay_max = 2;
+    u_l1.latency_min = 2;
+    u_l1.latency_max = 6;
+    u_l1.rsp_gap_per_16 = 0;
+    u_l1.req_ready_per_16 = 16;
+    tie_cases();
+    large_range_cases();
     $display("FIGURE fp_cases %0d", SPECIAL_CASES + LANES * SPREAD_CASES);
     $display("FIGURE fp_true_hits %0d", true_hits_checked);
     if (true_hits_checked < 100) begin
@@ -1678,6 +1808,7 @@ module rtu_tb;
       reserved[slot] = 1'b0;
       diverged[slot] = 1'b0;
       margin_check[slot] = 1'b0;
+      answer_forced[slot] = 1'b0;
       tags[slot] = '0;
       leaf_children[slot] = '0;
     end
