@@ -637,8 +637,8 @@ package rtu_tb_pkg;
   //   78 and up  offsets in the large range (2^16 and up in node units), where the exit comes
   //              from the low-byte, tail and neighbour terms: first every top byte, tail,
   //              ulp step, sign and axis in turn, then random ones
-  // All but the random ones take every axis in turn. Every fourth case also gives a ray with a
-  // NaN inverse on its free axis, which must miss.
+  // All but the random ones take every axis in turn. nan_ray is the hit ray with a NaN inverse
+  // on its free axis, so it must miss.
   function automatic void large_case(int number, output logic [255:0] hit_ray, output logic [255:0] miss_ray,
                                      output logic [255:0] nan_ray, output logic [1023:0] node, output bit found);
     int far_axis;
