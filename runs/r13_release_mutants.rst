@@ -58,24 +58,23 @@ top's bench after (3a7a074)          28 of 30 (pass)      18 of 20 (pass)       
 The new cases caught the thirteen survivors below in a scratch build of the mutated bench, each in the
 fp_special run (mutant numbers of ``mutants.csv``):
 
-========= ============================================================================= =====================
-Mutant    Change                                                                        Caught by
-========= ============================================================================= =====================
-3         plane excess of a slab distance, ``~fraction_zero`` inverted                  tie cases
-4         a tester's t_max check stuck at pass                                          tie cases
-6         the ray table's update capture never set, so every t_max update is lost      tie cases via a carrier
-10        NaN inverse directions read as finite                                         NaN rays
-12        carry of the neighbour above X/256 inverted                                   tie cases
-14        infinite offset detected from seven exponent bits                             tie cases
-16        borrow of the neighbour below X/256 taken for top byte 0x88                   large range, patterns
-17        a bit of the ray table's row buffer stuck at 1                                tie cases
-19        the largest value after an overflowed translation off by 128 ulps            large range, overflow
-21        a leading-zero count of an integer distance                                   tie cases
-23        ``same_sticky`` inverted                                                      large range, exact end
-25        translation overflow flagged at exponent byte 247                            large range, top bytes
-28        sticky of a large-range distance inverted                                     large range, exact end
-========= ============================================================================= =====================
-
+====== ======================================================================= =======================
+Mutant Change                                                                  Caught by
+====== ======================================================================= =======================
+3      plane excess of a slab distance, ``~fraction_zero`` inverted            tie cases
+4      a tester's t_max check stuck at pass                                    tie cases
+6      the ray table's update capture never set, so every t_max update is lost tie cases via a carrier
+10     NaN inverse directions read as finite                                   NaN rays
+12     carry of the neighbour above X/256 inverted                             tie cases
+14     infinite offset detected from seven exponent bits                       tie cases
+16     borrow of the neighbour below X/256 taken for top byte 0x88             large range, patterns
+17     a bit of the ray table's row buffer stuck at 1                          tie cases
+19     the largest value after an overflowed translation off by 128 ulps       large range, overflow
+21     a leading-zero count of an integer distance                             tie cases
+23     ``same_sticky`` inverted                                                large range, exact end
+25     translation overflow flagged at exponent byte 247                       large range, top bytes
+28     sticky of a large-range distance inverted                               large range, exact end
+====== ======================================================================= =======================
 
 Bench time
 ----------
