@@ -23,5 +23,8 @@ r09    rtu_top    feef3a0     GDS            -400      -171.3      -51.3    693 
 r10    rtu_top    ba213dd     placement      -152      -8.7        +5.6     not run   n/a   18,171     ``r10_clock_trunk.rst``
 r11    rtu_top    feef3a0     bench          n/a       n/a         n/a      n/a       n/a   n/a        ``r11_throughput.rst``
 r12    rtu_top    f97f1c3     placement      -67       -2.07       +8.2     not run   n/a   19,975     ``r12_port_placement.rst``
+r13    both       6f1dacd     mutants        n/a       n/a         n/a      n/a       n/a   n/a        ``r13_release_mutants.rst``
 r14    rtu_top    26aa9d1     placement      0         0           +10.5    not run   n/a   20,254     ``r14_top_placed_closed.rst``
+r15    rtu_tile   6638d48     sign-off       +43.0     0           +12.1    3         0     n/a        ``r15_tile_signoff_top_route.rst``
+r15b   rtu_top    195d0a5     GDS            -126      n/a         -44.7    13% area  3,987 20,200     ``r15_tile_signoff_top_route.rst``
 ====== ========== =========== ============== ========= =========== ======== ========= ===== ========== ==============================
