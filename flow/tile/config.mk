@@ -5,11 +5,12 @@ export SDC_FILE = flow/constraints/rtu_tile_func.sdc
 
 # Floorplan
 # The core holds the placed cells and the ray table at 58%. Placement adds the clock tree, repair and hold buffers to
-# the scan netlist, about 9% of its area once hold is repaired at FF (5% with hold at SS alone). Height over width
-# follows the first cut of 101 by 91 um.
+# the scan netlist, about 9% of its area once hold is repaired at FF (5% with hold at SS alone). The core is square:
+# at 1.3 to 1 the top's band is what the tile rows leave of the die's height, and tiles of 107 x 119 um left it 111 um
+# high and the top's logic at 81% with a congested route, where square ones give it about 141 um.
 export CORE_UTILIZATION = 58
 export PLACE_GROWTH = 1.09
-export CORE_ASPECT_RATIO = 1.11
+export CORE_ASPECT_RATIO = 1.0
 export CORE_MARGIN = 1.08
 export PLACE_SITE = asap7sc7p5t
 
