@@ -26,6 +26,10 @@ export STACK_COLUMN = 16
 export STACK_INSET = 12
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ORIENTATION = R0 MY
+# The stacks' M4 pins end 24 nm short of their own M4 supply rails. The router reached them cleanly only where the
+# nearest M5 track lies 12 nm west of a west-facing pin edge or 14 nm inside an east-facing one, so the stacks are
+# shifted by whole sites to that phase. Stacks at other phases took about 300 router markers each (run r16).
+export STACK_PIN_PHASE = 12 14
 
 # Pins
 # L1 fill on M7 at two tracks over about 40 um centred on the channel between tiles 1 and 2; ray ports west, leaf
@@ -46,13 +50,12 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.2 M4-M7 0.1
 export GLOBAL_ROUTE_HOLD_MARGIN = 15
 export ROUTED_HOLD_MARGIN = 5
-# At the placement of r09 the top misses setup by 234 ps and 8% of the die overflows at global route, and repair
-# there ran over 25 minutes without a first round. It is routed without repair and with the overflow accepted, and
-# the router stops after 40 minutes, to give a first GDS and the sign-off's list of faults.
+# Repair on the global routes and after routing, as in the tile. Congestion is accepted at global routing because
+# M6 keeps about 230 tracks of overflow over the band (run r16), which detailed routing absorbs.
 export GLOBAL_ROUTE_ARGS = -allow_congestion
-export GLOBAL_ROUTE_REPAIRS =
+export GLOBAL_ROUTE_REPAIRS = design setup hold
 export DETAIL_ROUTE_TIME_LIMIT = 2400
-export ROUTED_REPAIR = 0
+export ROUTED_REPAIR = 1
 MACRO_GDS = $(TILE_VIEWS)/rtu_tile.gds
 
 # Scan: chain 15 holds the fabric registers

@@ -17,6 +17,9 @@ proc place_on_grid {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
     -orientation $orientation -exact
   lassign [track_shift $block $inst [$site getWidth] [$site getHeight]] dx dy
+  if {[info exists ::env(STACK_PIN_PHASE)] && [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set dx [expr {$dx + [phase_shift $block $inst $orientation [$site getWidth]]}]
+  }
   set x [expr {$x + $dx}]
   set y [expr {$y + $dy}]
   $inst setPlacementStatus PLACED
@@ -68,6 +71,30 @@ proc track_shift {block inst site_width row_height} {
     lappend shift $found
   }
   return $shift
+}
+
+# Shift by whole sites that puts the M5 track nearest the pin edge where pin access was seen to work
+proc phase_shift {block inst orientation site_width} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set tracks [$grid getGridX]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set box [$inst getBBox]
+  lassign $::env(STACK_PIN_PHASE) west east
+  if {$orientation eq "R0"} {
+    set edge [$box xMin]
+    set want $west
+  } else {
+    set edge [$box xMax]
+    set want $east
+  }
+  foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set delta [expr {$offset * $site_width}]
+    if {($edge + $delta - $origin) % $pitch == $want} {
+      return $delta
+    }
+  }
+  error "no shift gives [$inst getName] the pin phase $want"
 }
 
 # Whether a coordinate lies on a track of the layer, for the layer's own direction

@@ -17,13 +17,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Band grid and mesh
 # pdngen's default via arrays between the upper straps break the deck's cut spacing, so each connection above M5
-# gets a cut pitch.
+# gets a cut pitch. Straps 1 um wide or more need 1 um of spacing over a parallel run of 1.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.952 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20 -offset 5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 20 -offset 5
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
