@@ -1424,16 +1424,16 @@ throughput).
      - r02, r03
    * - tile outline
      - 91 x 101 um at 58%
-     - 105.57 x 116.91 um at 58.7%
-     - r02
+     - 112.70 x 112.86 um at 58.7%
+     - r16
    * - band height
      - about 100 um
-     - 110.63 um
-     - r03
+     - 140.60 um
+     - r16
    * - die outline (1.3:1)
      - 408 x 314 um
-     - 468.29 x 360.45 um
-     - r03
+     - 496.80 x 382.32 um
+     - r16
 
 Inside the top's own logic, synthesized unit by unit, the lane unit comes to
 about 36,000 cells and the packet unit to about 25,000. The size comes from
@@ -1455,11 +1455,20 @@ open against its estimate, and the top's own logic is also above its sign-
 off cell ceiling.
 
 The first cut of the tile took 25,000 cells of about 0.15 um² each and the
-ray table. The tile outline now comes from the tile's placement. The die's
-width is four tiles, three channels and the ring on both sides. Its height
-is two tiles, the band and the ring, and the band takes the height that
-gives the die its aspect ratio. The outline is not frozen yet. It will be
-fixed at RTL freeze, and the top's size may still change before then.
+ray table. The tile outline now comes from the tile's placement. Its core
+holds the scan netlist's cells, grown by 9% for the clock tree and repair,
+and the ray table at 58%, and it is square. The die's width is four tiles,
+three channels and the ring on both sides (2 × 8 + 4 × 112.70 + 3 × 10 =
+496.8 um). Its height follows from the aspect ratio (382.3 um), and the band
+takes what the two tile rows and the ring leave (382.32 − 16 − 2 × 112.86 =
+140.6 um).
+
+The band's height therefore depends on the tile's shape as much as on its
+area. Tiles of 107.1 x 118.8 um left a band of 111 um, which held the top's
+own logic at 81% of its core, and that top did not route (run r15). Square
+tiles give the band 30 um more and the top's core 73% (run r16). The outline
+is not frozen yet. It will be fixed at RTL freeze, and the top's size may
+still change before then.
 
 
 Workload and throughput
