@@ -55,7 +55,7 @@ model = ["macros/fakeregfile_128x64.sv"]
 # The tile's own bench: thousands of child tests against the reference model, stalls, writes and resets at the pins
 [[extra_bench]]
 top = "rtu_tile_tb"
-files = ["model/rtu_model_pkg.sv", "tb/rtu_tile_tb.sv"]
+files = ["model/rtu_model_pkg.sv", "tb/rtu_tb_pkg.sv", "tb/rtu_tile_tb.sv"]
 plusargs = ["+test=arith +seed=1", "+test=arith +seed=2", "+test=ranges +seed=6", "+test=ranges +seed=7", "+test=ranges +seed=8", "+test=ranges +seed=9", "+test=stalls +seed=3", "+test=writes +seed=4", "+test=reset +seed=5"]
 
 # Full load is the workload's steady window; -D window=stall gives the stalled window with packets held

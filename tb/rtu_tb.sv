@@ -1339,7 +1339,7 @@ module rtu_tb;
     logic [8:0] slot;
     int carried;
     carried = 0;
-    case_seed(32'd11);
+    random_seed(32'd11);
     for (int number = 0; number < TIE_CASES; number++) begin
       make_case(number % 2 == 1, ray, node, other);
       index = TIE_BASE + 23'(2 * number);

@@ -123,25 +123,25 @@ package rtu_tb_pkg;
     return dispatch_word(origin, inverse, FP_INF, root, slot);
   endfunction
 
-  // Floating-point tie cases, built as the tile testbench builds them: a random node, a ray
-  // placed against one child's slab in every exponent range, then t_max, an origin or an
-  // inverse direction moved to the neighbouring values where that child's hit flips. The
-  // cases come from their own random source, so a run's seed and the simulator's seeding
-  // leave them unchanged.
+  // Floating-point tie cases: a random node, a ray placed against one child's slab in every
+  // exponent range, then t_max, an origin or an inverse direction moved to the neighbouring
+  // values where that child's hit flips. The cases come from their own random source, so the
+  // simulator's seeding leaves them unchanged. The tile testbench draws all of its stimulus
+  // from the same source, and its cases then depend on the order of its other draws.
   localparam logic [31:0] FP_LARGEST = 32'h7f7fffff;
 
-  logic [63:0] case_state;
+  logic [63:0] random_state;
 
-  function automatic void case_seed(int unsigned seed);
-    case_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hd1b54a32d192ed03);
+  function automatic void random_seed(int unsigned seed);
+    random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hd1b54a32d192ed03);
     void'(random64());
   endfunction
 
   function automatic logic [63:0] random64();
-    case_state = case_state ^ (case_state << 13);
-    case_state = case_state ^ (case_state >> 7);
-    case_state = case_state ^ (case_state << 17);
-    return case_state;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
   endfunction
 
   function automatic int below(int limit);
@@ -175,7 +175,7 @@ package rtu_tb_pkg;
     return $bitstoreal({value[31], 11'(int'(value[30:23]) - 127 + 1023), value[22:0], 29'd0});
   endfunction
 
-  // Truncating conversion, as the tile testbench uses for its placements
+  // Truncating conversion, for the placements
   function automatic logic [31:0] real_fp32(real value);
     logic [63:0] bits;
     int exponent;
@@ -369,6 +369,13 @@ package rtu_tb_pkg;
     end
   endfunction
 
+  // Case statistics
+  int cases_made = 0;
+  int cases_tied = 0;
+  int cases_nan = 0;
+  int cases_overflow = 0;
+  int cases_tiny = 0;
+
   // One ray and the node made for it; other is a t_max on the far side of a t_max tie
   function automatic void make_case(bit range_focus, output logic [255:0] ray, output logic [1023:0] node,
                                     output logic [31:0] other);
@@ -498,6 +505,7 @@ package rtu_tb_pkg;
                        (range_focus && chance(70)) ? 2 * below(2) - 1 : between(-2, 2));
       end else if (mode < 18) begin
         // Offsets around the widening threshold of 2^-100
+        cases_tiny++;
         significand = pick_significand();
         offset = nudge({1'(below(2)), 8'(between(22, 32)), significand[22:0]}, between(-2, 2));
         if (chance(10)) begin
@@ -506,6 +514,7 @@ package rtu_tb_pkg;
         scale[axis] = between(0, 60);
       end else begin
         // Translation that overflows, or nearly so
+        cases_overflow++;
         negative = 1'(below(2));
         offset = {negative, 8'(between(252, 254)), 23'(random64())};
         node_origin = {~negative, 8'(between(252, 254)), 23'(random64())};
@@ -584,11 +593,13 @@ package rtu_tb_pkg;
     end
     if (tie_kind < 9) begin
       tie_t_max(node, ray, target, other);
+      cases_tied++;
     end else if (tie_kind < 15) begin
       pick = below(3);
       for (int attempt = 0; attempt < 3; attempt++) begin
         ray = tie_field(node, ray, pick, target, between(2, 24), 0, found);
         if (found) begin
+          cases_tied++;
           break;
         end
       end
@@ -601,16 +612,21 @@ package rtu_tb_pkg;
       for (int attempt = 0; attempt < 3; attempt++) begin
         ray = tie_field(node, ray, pick, target, between(8, 28), ray[96 + 32 * pick + 31] ? 1 : -1, found);
         if (found) begin
+          cases_tied++;
           break;
         end
       end
     end else if (tie_kind < 17) begin
       pick = range_focus ? 3 + focus : 3 + below(3);
       ray = tie_field(node, ray, pick, target, between(2, 22), 0, found);
+      if (found) begin
+        cases_tied++;
+      end
     end
 
     // NaN or infinity in one field
     if (chance(7)) begin
+      cases_nan++;
       pick = below(10);
       if (pick < 7) begin
         ray[32 * pick +: 32] = random_nan();
@@ -625,6 +641,7 @@ package rtu_tb_pkg;
         node[32 * (pick - 3) +: 32] = {1'(below(2)), FP_INF[30:0]};
       end
     end
+    cases_made++;
   endfunction
 
   // A far axis sets the exit, a second axis the entry, whose origin is moved to where the two
