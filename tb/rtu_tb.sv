@@ -1326,8 +1326,8 @@ module rtu_tb;
     end
   endtask
 
-  // Cases at the points where a child flips between hit and miss, from the tile testbench's
-  // construction. Every fourth ray first meets a carrier node centred on its origin, whose first
+  // Cases at the points where a child flips between hit and miss, from the construction that the
+  // tile testbench also uses. Every fourth ray first meets a carrier node centred on its origin, whose first
   // child is a leaf and whose second is the case node. The leaf's answer brings the case's t_max
   // at once, so the case node is tested with a t_max written through the update path.
   task automatic tie_cases();
