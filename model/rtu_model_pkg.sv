@@ -8,120 +8,11 @@ package rtu_model_pkg;
   localparam int STACK_FRAMES = 4;
   localparam int VISIT_LIMIT = 100000;
 
-  // Value (-1)^neg * mag * 2^exp, or an infinity of that sign
-  typedef struct {
-    logic neg;
-    logic inf;
-    int exp;
-    logic [MAG_BITS-1:0] mag;
-  } dyad_t;
-
   typedef enum int {
     MAG_DOWN,
     MAG_UP,
     MAG_NEAREST
   } mag_round_t;
-
-  // Basic values
-
-  function automatic dyad_t dyad_zero();
-    dyad_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    return result;
-  endfunction
-
-  function automatic dyad_t dyad_infinity(logic neg);
-    dyad_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = neg;
-    result.inf = 1'b1;
-    return result;
-  endfunction
-
-  function automatic dyad_t dyad_integer(int unsigned value);
-    dyad_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.mag = MAG_BITS'(value);
-    return result;
-  endfunction
-
-  function automatic dyad_t dyad_power(int exponent, logic neg);
-    dyad_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = neg;
-    result.mag = 1;
-    result.exp = exponent;
-    return result;
-  endfunction
-
-  function automatic logic dyad_is_zero(dyad_t value);
-    return !value.inf && value.mag == '0;
-  endfunction
-
-  function automatic dyad_t dyad_negate(dyad_t value);
-    dyad_t result;
-    result = value;
-    if (!dyad_is_zero(value)) begin
-      result.neg = !value.neg;
-    end
-    return result;
-  endfunction
-
-  function automatic dyad_t dyad_abs(dyad_t value);
-    dyad_t result;
-    result = value;
-    result.neg = 1'b0;
-    return result;
-  endfunction
-
-  function automatic dyad_t dyad_scale(dyad_t value, int exponent);
-    dyad_t result;
-    result = value;
-    if (!value.inf && value.mag != '0) begin
-      result.exp = value.exp + exponent;
-    end
-    return result;
-  endfunction
-
-  // Index of the highest set bit, -1 for zero
-  function automatic int top_bit(logic [MAG_BITS-1:0] value);
-    /* verilator no_inline_task */
-    int position;
-    logic [MAG_BITS-1:0] rest;
-    if (value == '0) begin
-      return -1;
-    end
-    position = 0;
-    rest = value;
-    if (rest[63:32] != '0) begin
-      rest = rest >> 32;
-      position = position + 32;
-    end
-    if (rest[31:16] != '0) begin
-      rest = rest >> 16;
-      position = position + 16;
-    end
-    if (rest[15:8] != '0) begin
-      rest = rest >> 8;
-      position = position + 8;
-    end
-    if (rest[7:4] != '0) begin
-      rest = rest >> 4;
-      position = position + 4;
-    end
-    if (rest[3:2] != '0) begin
-      rest = rest >> 2;
-      position = position + 2;
-    end
-    if (rest[1]) begin
-      position = position + 1;
-    end
-    return position;
-  endfunction
-
-  function automatic int dyad_top(dyad_t value);
-    return value.exp + top_bit(value.mag);
-  endfunction
 
   // FP32 fields
 
@@ -137,171 +28,296 @@ package rtu_model_pkg;
     return value[30:23] == 8'h00 && value[22:0] != '0;
   endfunction
 
-  // Denormals read as zero of the same sign
-  function automatic dyad_t from_fp32(logic [31:0] value);
-    /* verilator no_inline_task */
-    dyad_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = value[31];
-    if (value[30:23] == 8'hff) begin
-      result.inf = 1'b1;
-    end else if (value[30:23] != 8'h00) begin
-      result.mag = MAG_BITS'({1'b1, value[22:0]});
-      result.exp = int'(value[30:23]) - 150;
-    end
-    return result;
-  endfunction
+  // Value (-1)^neg * mag * 2^exp, or an infinity of that sign, at the two widths
+  typedef struct {
+    logic neg;
+    logic inf;
+    int exp;
+    logic [MAG_BITS-1:0] mag;
+  } dyad_t;
 
-  // Exact sum while the operands lie within ALIGN_LIMIT bits of each other. A smaller
-  // operand is replaced by a power of two of its sign far below the larger one's last bit,
-  // which changes no rounding of the sum to 25 bits or fewer.
-  function automatic dyad_t dyad_add(dyad_t a, dyad_t b);
-    /* verilator no_inline_task */
-    dyad_t result;
-    dyad_t left;
-    dyad_t right;
-    int low;
-    logic [MAG_BITS-1:0] left_mag;
-    logic [MAG_BITS-1:0] right_mag;
-    if (a.inf) begin
-      return a;
-    end
-    if (b.inf) begin
-      return b;
-    end
-    if (dyad_is_zero(a)) begin
-      return b;
-    end
-    if (dyad_is_zero(b)) begin
-      return a;
-    end
-    left = a;
-    right = b;
-    if (dyad_top(left) - dyad_top(right) > ALIGN_LIMIT) begin
-      right = dyad_power(dyad_top(left) - ALIGN_LIMIT - 1, right.neg);
-    end else if (dyad_top(right) - dyad_top(left) > ALIGN_LIMIT) begin
-      left = dyad_power(dyad_top(right) - ALIGN_LIMIT - 1, left.neg);
-    end
-    low = (left.exp < right.exp) ? left.exp : right.exp;
-    left_mag = left.mag << (left.exp - low);
-    right_mag = right.mag << (right.exp - low);
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.exp = low;
-    if (left.neg == right.neg) begin
-      result.mag = left_mag + right_mag;
-      result.neg = left.neg;
-    end else if (left_mag >= right_mag) begin
-      result.mag = left_mag - right_mag;
-      result.neg = left.neg;
-    end else begin
-      result.mag = right_mag - left_mag;
-      result.neg = right.neg;
-    end
-    if (result.mag == '0) begin
-      result.neg = 1'b0;
-      result.exp = 0;
-    end
-    return result;
-  endfunction
+  typedef struct {
+    logic neg;
+    logic inf;
+    int exp;
+    logic [WIDE_BITS-1:0] mag;
+  } wide_t;
 
-  function automatic dyad_t dyad_sub(dyad_t a, dyad_t b);
-    return dyad_add(a, dyad_negate(b));
-  endfunction
+  // Exact arithmetic on values of either width. The value type is a parameter, not a type
+  // declared in the class, because the simulator mixes up such types between two
+  // specializations of one class.
+  class dyadic #(int BITS = MAG_BITS, int ALIGN = ALIGN_LIMIT, type value_t = dyad_t);
 
-  // Product of finite values whose significands fit together in MAG_BITS
-  function automatic dyad_t dyad_mul(dyad_t a, dyad_t b);
-    /* verilator no_inline_task */
-    dyad_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = a.neg ^ b.neg;
-    if (a.inf || b.inf) begin
+    // Basic values
+
+    static function value_t zero();
+      value_t result;
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      return result;
+    endfunction
+
+    static function value_t infinity(logic neg);
+      value_t result;
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.neg = neg;
       result.inf = 1'b1;
       return result;
-    end
-    if (dyad_is_zero(a) || dyad_is_zero(b)) begin
-      return dyad_zero();
-    end
-    result.mag = a.mag * b.mag;
-    result.exp = a.exp + b.exp;
-    return result;
-  endfunction
+    endfunction
 
-  // Round the magnitude to a significand of the given width, unbounded exponent
-  function automatic dyad_t round_mag(dyad_t value, int bits, mag_round_t mode);
-    /* verilator no_inline_task */
-    dyad_t result;
-    int width;
-    int drop;
-    logic [MAG_BITS-1:0] kept;
-    logic [MAG_BITS-1:0] rest;
-    logic [MAG_BITS-1:0] half;
-    logic increment;
-    if (value.inf || value.mag == '0) begin
-      return value;
-    end
-    width = top_bit(value.mag) + 1;
-    if (width <= bits) begin
-      return value;
-    end
-    drop = width - bits;
-    kept = value.mag >> drop;
-    rest = value.mag - (kept << drop);
-    half = MAG_BITS'(1) << (drop - 1);
-    case (mode)
-      MAG_DOWN: increment = 1'b0;
-      MAG_UP: increment = rest != '0;
-      default: increment = (rest > half) || (rest == half && kept[0]);
-    endcase
-    result = value;
-    result.mag = kept + MAG_BITS'(increment);
-    result.exp = value.exp + drop;
-    return result;
-  endfunction
+    static function value_t from_integer(int unsigned value);
+      value_t result;
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.mag = BITS'(value);
+      return result;
+    endfunction
 
-  // Directed rounding of a signed value toward -inf or +inf
-  function automatic dyad_t round_toward(dyad_t value, int bits, logic upward);
-    mag_round_t mode;
-    mode = (upward ^ value.neg) ? MAG_UP : MAG_DOWN;
-    return round_mag(value, bits, mode);
-  endfunction
+    static function value_t power(int exponent, logic neg);
+      value_t result;
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.neg = neg;
+      result.mag = 1;
+      result.exp = exponent;
+      return result;
+    endfunction
 
-  // -1, 0 or 1; -0 equals +0
-  function automatic int dyad_compare(dyad_t a, dyad_t b);
-    /* verilator no_inline_task */
-    int class_a;
-    int class_b;
-    int top_a;
-    int top_b;
-    int low;
-    logic [MAG_BITS-1:0] mag_a;
-    logic [MAG_BITS-1:0] mag_b;
-    int magnitude_order;
-    class_a = dyad_is_zero(a) ? 0 : (a.inf ? 2 : 1);
-    class_b = dyad_is_zero(b) ? 0 : (b.inf ? 2 : 1);
-    if (a.neg) begin
-      class_a = -class_a;
-    end
-    if (b.neg) begin
-      class_b = -class_b;
-    end
-    if (class_a != class_b) begin
-      return (class_a < class_b) ? -1 : 1;
-    end
-    if (class_a == 0 || class_a == 2 || class_a == -2) begin
-      return 0;
-    end
-    top_a = dyad_top(a);
-    top_b = dyad_top(b);
-    if (top_a != top_b) begin
-      magnitude_order = (top_a > top_b) ? 1 : -1;
-    end else begin
-      low = (a.exp < b.exp) ? a.exp : b.exp;
-      mag_a = a.mag << (a.exp - low);
-      mag_b = b.mag << (b.exp - low);
-      magnitude_order = (mag_a > mag_b) ? 1 : ((mag_a < mag_b) ? -1 : 0);
-    end
-    return a.neg ? -magnitude_order : magnitude_order;
-  endfunction
+    static function logic is_zero(value_t value);
+      return !value.inf && value.mag == '0;
+    endfunction
+
+    static function value_t negate(value_t value);
+      value_t result;
+      result = value;
+      if (!is_zero(value)) begin
+        result.neg = !value.neg;
+      end
+      return result;
+    endfunction
+
+    static function value_t absolute(value_t value);
+      value_t result;
+      result = value;
+      result.neg = 1'b0;
+      return result;
+    endfunction
+
+    static function value_t scale(value_t value, int exponent);
+      value_t result;
+      result = value;
+      if (!value.inf && value.mag != '0) begin
+        result.exp = value.exp + exponent;
+      end
+      return result;
+    endfunction
+
+    // Index of the highest set bit, -1 for zero
+    static function int top_bit(logic [BITS-1:0] value);
+      /* verilator no_inline_task */
+      int position;
+      logic [BITS-1:0] rest;
+      if (value == '0) begin
+        return -1;
+      end
+      position = 0;
+      rest = value;
+      for (int step = BITS / 2; step >= 1; step = step / 2) begin
+        if ((rest >> step) != '0) begin
+          rest = rest >> step;
+          position = position + step;
+        end
+      end
+      return position;
+    endfunction
+
+    static function int top(value_t value);
+      return value.exp + top_bit(value.mag);
+    endfunction
+
+    // Denormals read as zero of the same sign
+    static function value_t from_fp32(logic [31:0] value);
+      /* verilator no_inline_task */
+      value_t result;
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.neg = value[31];
+      if (value[30:23] == 8'hff) begin
+        result.inf = 1'b1;
+      end else if (value[30:23] != 8'h00) begin
+        result.mag = BITS'({1'b1, value[22:0]});
+        result.exp = int'(value[30:23]) - 150;
+      end
+      return result;
+    endfunction
+
+    // Denormals kept, for the real-number check
+    static function value_t from_fp32_exact(logic [31:0] value);
+      /* verilator no_inline_task */
+      value_t result;
+      if (value[30:23] != 8'h00) begin
+        return from_fp32(value);
+      end
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.neg = value[31];
+      result.mag = BITS'(value[22:0]);
+      result.exp = -149;
+      return result;
+    endfunction
+
+    // Exact sum while the operands lie within ALIGN bits of each other. Otherwise the smaller
+    // operand is replaced by a power of two of its sign just below the larger one's ALIGN-bit
+    // window. At 30 bits that changes no rounding of the sum to 25 bits or fewer, and at 100
+    // bits it keeps the sign and a relative error below 2^-100.
+    static function value_t add(value_t a, value_t b);
+      /* verilator no_inline_task */
+      value_t result;
+      value_t left;
+      value_t right;
+      int low;
+      logic [BITS-1:0] left_mag;
+      logic [BITS-1:0] right_mag;
+      if (a.inf) begin
+        return a;
+      end
+      if (b.inf) begin
+        return b;
+      end
+      if (is_zero(a)) begin
+        return b;
+      end
+      if (is_zero(b)) begin
+        return a;
+      end
+      left = a;
+      right = b;
+      if (top(left) - top(right) > ALIGN) begin
+        right = power(top(left) - ALIGN - 1, right.neg);
+      end else if (top(right) - top(left) > ALIGN) begin
+        left = power(top(right) - ALIGN - 1, left.neg);
+      end
+      low = (left.exp < right.exp) ? left.exp : right.exp;
+      left_mag = left.mag << (left.exp - low);
+      right_mag = right.mag << (right.exp - low);
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.exp = low;
+      if (left.neg == right.neg) begin
+        result.mag = left_mag + right_mag;
+        result.neg = left.neg;
+      end else if (left_mag >= right_mag) begin
+        result.mag = left_mag - right_mag;
+        result.neg = left.neg;
+      end else begin
+        result.mag = right_mag - left_mag;
+        result.neg = right.neg;
+      end
+      if (result.mag == '0) begin
+        result.neg = 1'b0;
+        result.exp = 0;
+      end
+      return result;
+    endfunction
+
+    static function value_t sub(value_t a, value_t b);
+      return add(a, negate(b));
+    endfunction
+
+    // Product of finite values whose significands fit together in BITS
+    static function value_t mul(value_t a, value_t b);
+      /* verilator no_inline_task */
+      value_t result;
+      result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
+      result.neg = a.neg ^ b.neg;
+      if (a.inf || b.inf) begin
+        result.inf = 1'b1;
+        return result;
+      end
+      if (is_zero(a) || is_zero(b)) begin
+        return zero();
+      end
+      result.mag = a.mag * b.mag;
+      result.exp = a.exp + b.exp;
+      return result;
+    endfunction
+
+    // Round the magnitude to a significand of the given width, unbounded exponent
+    static function value_t round_mag(value_t value, int bits, mag_round_t mode);
+      /* verilator no_inline_task */
+      value_t result;
+      int width;
+      int drop;
+      logic [BITS-1:0] kept;
+      logic [BITS-1:0] rest;
+      logic [BITS-1:0] half;
+      logic increment;
+      if (value.inf || value.mag == '0) begin
+        return value;
+      end
+      width = top_bit(value.mag) + 1;
+      if (width <= bits) begin
+        return value;
+      end
+      drop = width - bits;
+      kept = value.mag >> drop;
+      rest = value.mag - (kept << drop);
+      half = BITS'(1) << (drop - 1);
+      case (mode)
+        MAG_DOWN: increment = 1'b0;
+        MAG_UP: increment = rest != '0;
+        default: increment = (rest > half) || (rest == half && kept[0]);
+      endcase
+      result = value;
+      result.mag = kept + BITS'(increment);
+      result.exp = value.exp + drop;
+      return result;
+    endfunction
+
+    // Directed rounding of a signed value toward -inf or +inf
+    static function value_t round_toward(value_t value, int bits, logic upward);
+      mag_round_t mode;
+      mode = (upward ^ value.neg) ? MAG_UP : MAG_DOWN;
+      return round_mag(value, bits, mode);
+    endfunction
+
+    // -1, 0 or 1; -0 equals +0
+    static function int compare(value_t a, value_t b);
+      /* verilator no_inline_task */
+      int class_a;
+      int class_b;
+      int top_a;
+      int top_b;
+      int low;
+      logic [BITS-1:0] mag_a;
+      logic [BITS-1:0] mag_b;
+      int magnitude_order;
+      class_a = is_zero(a) ? 0 : (a.inf ? 2 : 1);
+      class_b = is_zero(b) ? 0 : (b.inf ? 2 : 1);
+      if (a.neg) begin
+        class_a = -class_a;
+      end
+      if (b.neg) begin
+        class_b = -class_b;
+      end
+      if (class_a != class_b) begin
+        return (class_a < class_b) ? -1 : 1;
+      end
+      if (class_a == 0 || class_a == 2 || class_a == -2) begin
+        return 0;
+      end
+      top_a = top(a);
+      top_b = top(b);
+      if (top_a != top_b) begin
+        magnitude_order = (top_a > top_b) ? 1 : -1;
+      end else begin
+        low = (a.exp < b.exp) ? a.exp : b.exp;
+        mag_a = a.mag << (a.exp - low);
+        mag_b = b.mag << (b.exp - low);
+        magnitude_order = (mag_a > mag_b) ? 1 : ((mag_a < mag_b) ? -1 : 0);
+      end
+      return a.neg ? -magnitude_order : magnitude_order;
+    endfunction
+
+  endclass
+
+  // 64-bit magnitudes for the bit-exact model, 256-bit ones for the real-number check
+  typedef dyadic #(MAG_BITS, ALIGN_LIMIT, dyad_t) dyad;
+  typedef dyadic #(WIDE_BITS, WIDE_ALIGN_LIMIT, wide_t) wide;
 
   // FP32 arithmetic
 
@@ -312,12 +328,12 @@ package rtu_model_pkg;
     if (value.inf || value.mag == '0) begin
       return value;
     end
-    result = round_mag(value, 24, MAG_NEAREST);
-    if (dyad_top(result) >= 128) begin
-      return dyad_infinity(value.neg);
+    result = dyad::round_mag(value, 24, MAG_NEAREST);
+    if (dyad::top(result) >= 128) begin
+      return dyad::infinity(value.neg);
     end
-    if (dyad_top(result) < -126) begin
-      return dyad_zero();
+    if (dyad::top(result) < -126) begin
+      return dyad::zero();
     end
     return result;
   endfunction
@@ -338,7 +354,7 @@ package rtu_model_pkg;
       return result;
     end
     result = value;
-    shift = top_bit(value.mag) - 23;
+    shift = dyad::top_bit(value.mag) - 23;
     if (shift > 0) begin
       result.mag = value.mag >> shift;
       result.exp = value.exp + shift;
@@ -348,8 +364,8 @@ package rtu_model_pkg;
     end
     if (!result.neg) begin
       result.mag = result.mag + 1;
-      if (dyad_top(result) >= 128) begin
-        return dyad_infinity(1'b0);
+      if (dyad::top(result) >= 128) begin
+        return dyad::infinity(1'b0);
       end
     end else if (result.mag == MAG_BITS'(24'h800000)) begin
       result.mag = MAG_BITS'(24'hffffff);
@@ -361,7 +377,7 @@ package rtu_model_pkg;
   endfunction
 
   function automatic dyad_t fp32_next_down(dyad_t value);
-    return dyad_negate(fp32_next_up(dyad_negate(value)));
+    return dyad::negate(fp32_next_up(dyad::negate(value)));
   endfunction
 
   // Child test
@@ -381,25 +397,25 @@ package rtu_model_pkg;
     dyad_t product;
     logic result_neg;
     logic upward;
-    if (dyad_is_zero(scaled_inverse)) begin
-      return dyad_zero();
+    if (dyad::is_zero(scaled_inverse)) begin
+      return dyad::zero();
     end
     if (scaled_inverse.inf) begin
-      if (dyad_is_zero(distance)) begin
-        return dyad_infinity(!far);
+      if (dyad::is_zero(distance)) begin
+        return dyad::infinity(!far);
       end
-      return dyad_infinity(distance.neg ^ inverse_neg);
+      return dyad::infinity(distance.neg ^ inverse_neg);
     end
-    if (dyad_is_zero(distance)) begin
-      return dyad_zero();
+    if (dyad::is_zero(distance)) begin
+      return dyad::zero();
     end
     result_neg = distance.neg ^ inverse_neg;
     if (distance.inf) begin
-      return dyad_infinity(result_neg);
+      return dyad::infinity(result_neg);
     end
     upward = far ? !result_neg : result_neg;
-    inverse8 = round_mag(dyad_abs(scaled_inverse), 8, upward ? MAG_UP : MAG_DOWN);
-    product = round_mag(dyad_mul(dyad_abs(distance), inverse8), 8, upward ? MAG_UP : MAG_DOWN);
+    inverse8 = dyad::round_mag(dyad::absolute(scaled_inverse), 8, upward ? MAG_UP : MAG_DOWN);
+    product = dyad::round_mag(dyad::mul(dyad::absolute(distance), inverse8), 8, upward ? MAG_UP : MAG_DOWN);
     product.neg = result_neg;
     return product;
   endfunction
@@ -441,322 +457,53 @@ package rtu_model_pkg;
         return hits;
       end
     end
-    ray_tmax = from_fp32(tmax);
+    ray_tmax = dyad::from_fp32(tmax);
 
     // Translation and widening per axis
     for (int axis = 0; axis < 3; axis++) begin
-      translated = round_fp32(dyad_sub(from_fp32(origin[32*axis +: 32]), from_fp32(node[32*axis +: 32])));
-      if (translated.inf || (!dyad_is_zero(translated) && dyad_top(translated) >= -100)) begin
+      translated = round_fp32(dyad::sub(dyad::from_fp32(origin[32*axis +: 32]), dyad::from_fp32(node[32*axis +: 32])));
+      if (translated.inf || (!dyad::is_zero(translated) && dyad::top(translated) >= -100)) begin
         low = fp32_next_down(translated);
         high = fp32_next_up(translated);
       end else begin
-        low = dyad_power(-100, 1'b1);
-        high = dyad_power(-100, 1'b0);
+        low = dyad::power(-100, 1'b1);
+        high = dyad::power(-100, 1'b0);
       end
       exponent = int'(node[96 + 8*axis +: 8]);
-      low_scaled[axis] = dyad_scale(low, 127 - exponent);
-      high_scaled[axis] = dyad_scale(high, 127 - exponent);
-      inverse_scaled[axis] = dyad_scale(from_fp32(inverse[32*axis +: 32]), exponent - 127);
+      low_scaled[axis] = dyad::scale(low, 127 - exponent);
+      high_scaled[axis] = dyad::scale(high, 127 - exponent);
+      inverse_scaled[axis] = dyad::scale(dyad::from_fp32(inverse[32*axis +: 32]), exponent - 127);
       inverse_neg[axis] = inverse[32*axis + 31];
     end
 
     // Slabs per child
     for (int child = 0; child < 8; child++) begin
-      entry = dyad_zero();
+      entry = dyad::zero();
       exit = ray_tmax;
       for (int axis = 0; axis < 3; axis++) begin
         if (!inverse_neg[axis]) begin
-          near_distance = round_toward(dyad_sub(dyad_integer(box_plane(node, child, axis, 1'b0)), high_scaled[axis]),
-                                       8, 1'b0);
-          far_distance = round_toward(dyad_sub(dyad_integer(box_plane(node, child, axis, 1'b1)), low_scaled[axis]),
-                                      8, 1'b1);
+          near_distance = dyad::round_toward(
+              dyad::sub(dyad::from_integer(box_plane(node, child, axis, 1'b0)), high_scaled[axis]), 8, 1'b0);
+          far_distance = dyad::round_toward(
+              dyad::sub(dyad::from_integer(box_plane(node, child, axis, 1'b1)), low_scaled[axis]), 8, 1'b1);
         end else begin
-          near_distance = round_toward(dyad_sub(dyad_integer(box_plane(node, child, axis, 1'b1)), low_scaled[axis]),
-                                       8, 1'b1);
-          far_distance = round_toward(dyad_sub(dyad_integer(box_plane(node, child, axis, 1'b0)), high_scaled[axis]),
-                                      8, 1'b0);
+          near_distance = dyad::round_toward(
+              dyad::sub(dyad::from_integer(box_plane(node, child, axis, 1'b1)), low_scaled[axis]), 8, 1'b1);
+          far_distance = dyad::round_toward(
+              dyad::sub(dyad::from_integer(box_plane(node, child, axis, 1'b0)), high_scaled[axis]), 8, 1'b0);
         end
         near_time = slab_time(near_distance, inverse_scaled[axis], inverse_neg[axis], 1'b0);
         far_time = slab_time(far_distance, inverse_scaled[axis], inverse_neg[axis], 1'b1);
-        if (dyad_compare(near_time, entry) > 0) begin
+        if (dyad::compare(near_time, entry) > 0) begin
           entry = near_time;
         end
-        if (dyad_compare(far_time, exit) < 0) begin
+        if (dyad::compare(far_time, exit) < 0) begin
           exit = far_time;
         end
       end
-      hits[child] = dyad_compare(entry, exit) <= 0;
+      hits[child] = dyad::compare(entry, exit) <= 0;
     end
     return hits;
-  endfunction
-
-  // Wider values for the real-number check
-  typedef struct {
-    logic neg;
-    logic inf;
-    int exp;
-    logic [WIDE_BITS-1:0] mag;
-  } wide_t;
-
-  function automatic wide_t wide_zero();
-    wide_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    return result;
-  endfunction
-
-  function automatic wide_t wide_infinity(logic neg);
-    wide_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = neg;
-    result.inf = 1'b1;
-    return result;
-  endfunction
-
-  function automatic wide_t wide_integer(int unsigned value);
-    wide_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.mag = WIDE_BITS'(value);
-    return result;
-  endfunction
-
-  function automatic wide_t wide_power(int exponent, logic neg);
-    wide_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = neg;
-    result.mag = 1;
-    result.exp = exponent;
-    return result;
-  endfunction
-
-  function automatic logic wide_is_zero(wide_t value);
-    return !value.inf && value.mag == '0;
-  endfunction
-
-  function automatic wide_t wide_negate(wide_t value);
-    wide_t result;
-    result = value;
-    if (!wide_is_zero(value)) begin
-      result.neg = !value.neg;
-    end
-    return result;
-  endfunction
-
-  function automatic wide_t wide_abs(wide_t value);
-    wide_t result;
-    result = value;
-    result.neg = 1'b0;
-    return result;
-  endfunction
-
-  function automatic wide_t wide_scale(wide_t value, int exponent);
-    wide_t result;
-    result = value;
-    if (!value.inf && value.mag != '0) begin
-      result.exp = value.exp + exponent;
-    end
-    return result;
-  endfunction
-
-  // Index of the highest set bit, -1 for zero
-  function automatic int wide_top_bit(logic [WIDE_BITS-1:0] value);
-    /* verilator no_inline_task */
-    int position;
-    logic [WIDE_BITS-1:0] rest;
-    if (value == '0) begin
-      return -1;
-    end
-    position = 0;
-    rest = value;
-    for (int step = WIDE_BITS / 2; step >= 1; step = step / 2) begin
-      if ((rest >> step) != '0) begin
-        rest = rest >> step;
-        position = position + step;
-      end
-    end
-    return position;
-  endfunction
-
-  function automatic int wide_top(wide_t value);
-    return value.exp + wide_top_bit(value.mag);
-  endfunction
-
-  // Denormals read as zero of the same sign
-  function automatic wide_t wide_from_fp32(logic [31:0] value);
-    /* verilator no_inline_task */
-    wide_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = value[31];
-    if (value[30:23] == 8'hff) begin
-      result.inf = 1'b1;
-    end else if (value[30:23] != 8'h00) begin
-      result.mag = WIDE_BITS'({1'b1, value[22:0]});
-      result.exp = int'(value[30:23]) - 150;
-    end
-    return result;
-  endfunction
-
-  // Denormals kept, for the real-number check
-  function automatic wide_t wide_from_fp32_exact(logic [31:0] value);
-    /* verilator no_inline_task */
-    wide_t result;
-    if (value[30:23] != 8'h00) begin
-      return wide_from_fp32(value);
-    end
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = value[31];
-    result.mag = WIDE_BITS'(value[22:0]);
-    result.exp = -149;
-    return result;
-  endfunction
-
-  // Exact sum while the operands lie within WIDE_ALIGN_LIMIT bits of each other; otherwise the
-  // smaller one is replaced as in dyad_add, which keeps the sign and a relative error below 2^-100
-  function automatic wide_t wide_add(wide_t a, wide_t b);
-    /* verilator no_inline_task */
-    wide_t result;
-    wide_t left;
-    wide_t right;
-    int low;
-    logic [WIDE_BITS-1:0] left_mag;
-    logic [WIDE_BITS-1:0] right_mag;
-    if (a.inf) begin
-      return a;
-    end
-    if (b.inf) begin
-      return b;
-    end
-    if (wide_is_zero(a)) begin
-      return b;
-    end
-    if (wide_is_zero(b)) begin
-      return a;
-    end
-    left = a;
-    right = b;
-    if (wide_top(left) - wide_top(right) > WIDE_ALIGN_LIMIT) begin
-      right = wide_power(wide_top(left) - WIDE_ALIGN_LIMIT - 1, right.neg);
-    end else if (wide_top(right) - wide_top(left) > WIDE_ALIGN_LIMIT) begin
-      left = wide_power(wide_top(right) - WIDE_ALIGN_LIMIT - 1, left.neg);
-    end
-    low = (left.exp < right.exp) ? left.exp : right.exp;
-    left_mag = left.mag << (left.exp - low);
-    right_mag = right.mag << (right.exp - low);
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.exp = low;
-    if (left.neg == right.neg) begin
-      result.mag = left_mag + right_mag;
-      result.neg = left.neg;
-    end else if (left_mag >= right_mag) begin
-      result.mag = left_mag - right_mag;
-      result.neg = left.neg;
-    end else begin
-      result.mag = right_mag - left_mag;
-      result.neg = right.neg;
-    end
-    if (result.mag == '0) begin
-      result.neg = 1'b0;
-      result.exp = 0;
-    end
-    return result;
-  endfunction
-
-  function automatic wide_t wide_sub(wide_t a, wide_t b);
-    return wide_add(a, wide_negate(b));
-  endfunction
-
-  // Product of finite values whose significands fit together in WIDE_BITS
-  function automatic wide_t wide_mul(wide_t a, wide_t b);
-    /* verilator no_inline_task */
-    wide_t result;
-    result = '{neg: 1'b0, inf: 1'b0, exp: 0, mag: '0};
-    result.neg = a.neg ^ b.neg;
-    if (a.inf || b.inf) begin
-      result.inf = 1'b1;
-      return result;
-    end
-    if (wide_is_zero(a) || wide_is_zero(b)) begin
-      return wide_zero();
-    end
-    result.mag = a.mag * b.mag;
-    result.exp = a.exp + b.exp;
-    return result;
-  endfunction
-
-  // Round the magnitude to a significand of the given width, unbounded exponent
-  function automatic wide_t wide_round_mag(wide_t value, int bits, mag_round_t mode);
-    /* verilator no_inline_task */
-    wide_t result;
-    int width;
-    int drop;
-    logic [WIDE_BITS-1:0] kept;
-    logic [WIDE_BITS-1:0] rest;
-    logic [WIDE_BITS-1:0] half;
-    logic increment;
-    if (value.inf || value.mag == '0) begin
-      return value;
-    end
-    width = wide_top_bit(value.mag) + 1;
-    if (width <= bits) begin
-      return value;
-    end
-    drop = width - bits;
-    kept = value.mag >> drop;
-    rest = value.mag - (kept << drop);
-    half = WIDE_BITS'(1) << (drop - 1);
-    case (mode)
-      MAG_DOWN: increment = 1'b0;
-      MAG_UP: increment = rest != '0;
-      default: increment = (rest > half) || (rest == half && kept[0]);
-    endcase
-    result = value;
-    result.mag = kept + WIDE_BITS'(increment);
-    result.exp = value.exp + drop;
-    return result;
-  endfunction
-
-  // Directed rounding of a signed value toward -inf or +inf
-  function automatic wide_t wide_round_toward(wide_t value, int bits, logic upward);
-    mag_round_t mode;
-    mode = (upward ^ value.neg) ? MAG_UP : MAG_DOWN;
-    return wide_round_mag(value, bits, mode);
-  endfunction
-
-  // -1, 0 or 1; -0 equals +0
-  function automatic int wide_compare(wide_t a, wide_t b);
-    /* verilator no_inline_task */
-    int class_a;
-    int class_b;
-    int top_a;
-    int top_b;
-    int low;
-    logic [WIDE_BITS-1:0] mag_a;
-    logic [WIDE_BITS-1:0] mag_b;
-    int magnitude_order;
-    class_a = wide_is_zero(a) ? 0 : (a.inf ? 2 : 1);
-    class_b = wide_is_zero(b) ? 0 : (b.inf ? 2 : 1);
-    if (a.neg) begin
-      class_a = -class_a;
-    end
-    if (b.neg) begin
-      class_b = -class_b;
-    end
-    if (class_a != class_b) begin
-      return (class_a < class_b) ? -1 : 1;
-    end
-    if (class_a == 0 || class_a == 2 || class_a == -2) begin
-      return 0;
-    end
-    top_a = wide_top(a);
-    top_b = wide_top(b);
-    if (top_a != top_b) begin
-      magnitude_order = (top_a > top_b) ? 1 : -1;
-    end else begin
-      low = (a.exp < b.exp) ? a.exp : b.exp;
-      mag_a = a.mag << (a.exp - low);
-      mag_b = b.mag << (b.exp - low);
-      magnitude_order = (mag_a > mag_b) ? 1 : ((mag_a < mag_b) ? -1 : 0);
-    end
-    return a.neg ? -magnitude_order : magnitude_order;
   endfunction
 
   // Real-number slab test on the raw origins and t_max and the flushed inverse direction.
@@ -767,15 +514,15 @@ package rtu_model_pkg;
     /* verilator no_inline_task */
     wide_t world;
     wide_t distance;
-    world = wide_add(wide_from_fp32_exact(node_origin), wide_scale(wide_integer(plane), int'(exponent) - 127));
-    distance = wide_sub(world, wide_from_fp32_exact(ray_origin));
+    world = wide::add(wide::from_fp32_exact(node_origin), wide::scale(wide::from_integer(plane), int'(exponent) - 127));
+    distance = wide::sub(world, wide::from_fp32_exact(ray_origin));
     if (inverse.inf) begin
-      if (wide_is_zero(distance)) begin
-        return wide_infinity(!far);
+      if (wide::is_zero(distance)) begin
+        return wide::infinity(!far);
       end
-      return wide_infinity(distance.neg ^ inverse.neg);
+      return wide::infinity(distance.neg ^ inverse.neg);
     end
-    return wide_mul(wide_round_mag(distance, 96, MAG_NEAREST), inverse);
+    return wide::mul(wide::round_mag(distance, 96, MAG_NEAREST), inverse);
   endfunction
 
   function automatic wide_t widen(wide_t value, logic upward);
@@ -784,10 +531,10 @@ package rtu_model_pkg;
     if (value.inf) begin
       return value;
     end
-    slack = wide_abs(value);
+    slack = wide::absolute(value);
     slack.exp = slack.exp - 20;
-    slack = wide_add(slack, wide_power(-100, 1'b0));
-    return upward ? wide_add(value, slack) : wide_sub(value, slack);
+    slack = wide::add(slack, wide::power(-100, 1'b0));
+    return upward ? wide::add(value, slack) : wide::sub(value, slack);
   endfunction
 
   // Bit c set when child c is hit by the real-number test with margin
@@ -812,23 +559,23 @@ package rtu_model_pkg;
       end
     end
     for (int child = 0; child < 8; child++) begin
-      entry = wide_zero();
-      exit = wide_from_fp32_exact(tmax);
+      entry = wide::zero();
+      exit = wide::from_fp32_exact(tmax);
       for (int axis = 0; axis < 3; axis++) begin
-        inverse_value = wide_from_fp32(inverse[32*axis +: 32]);
+        inverse_value = wide::from_fp32(inverse[32*axis +: 32]);
         time_low = real_plane_time(node[32*axis +: 32], node[96 + 8*axis +: 8], box_plane(node, child, axis, 1'b0),
                                    origin[32*axis +: 32], inverse_value, inverse[32*axis + 31]);
         time_high = real_plane_time(node[32*axis +: 32], node[96 + 8*axis +: 8], box_plane(node, child, axis, 1'b1),
                                     origin[32*axis +: 32], inverse_value, !inverse[32*axis + 31]);
         if (inverse[32*axis + 31]) begin
-          if (wide_compare(time_high, entry) > 0) entry = time_high;
-          if (wide_compare(time_low, exit) < 0) exit = time_low;
+          if (wide::compare(time_high, entry) > 0) entry = time_high;
+          if (wide::compare(time_low, exit) < 0) exit = time_low;
         end else begin
-          if (wide_compare(time_low, entry) > 0) entry = time_low;
-          if (wide_compare(time_high, exit) < 0) exit = time_high;
+          if (wide::compare(time_low, entry) > 0) entry = time_low;
+          if (wide::compare(time_high, exit) < 0) exit = time_high;
         end
       end
-      hits[child] = wide_compare(widen(entry, 1'b1), widen(exit, 1'b0)) < 0;
+      hits[child] = wide::compare(widen(entry, 1'b1), widen(exit, 1'b0)) < 0;
     end
     return hits;
   endfunction
