@@ -4,7 +4,8 @@
 TARGETS := $(BUILD)/targets
 TILE_PLACED_DEF := $(BUILD)/rtu_tile/8_placed.def
 TOP_PLACED_DEF := $(BUILD)/rtu_top/8_placed.def
-TILE_LEF := $(BUILD)/rtu_tile/rtu_tile.lef
+# The top's final layout is built on the routed tile's hand-off views, not on the placed tile's abstract
+TILE_LEF := $(BUILD)/rtu_tile/handoff/rtu_tile.lef
 
 # The final layout of a level is the DEF that its sign-off configuration judges
 signoff_def = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).toml', 'rb'))['files']['def'])")
