@@ -262,13 +262,14 @@ proc balance_block_clocks {block master insertion buffer most {cells {}}} {
 
 # Top clock trunk
 
-# A clock buffer placed by hand at a point in microns, driven from a net, with a new output net of its own name
+# A clock buffer placed by hand at a point in microns, driven from a net, with a new output net. The net must not
+# take the buffer's name, since a netlist may not give one name to a net and an instance.
 proc trunk_buffer {block master name x y input} {
   set um [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $um) - [$master getWidth] / 2}] [expr {round($y * $um) - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
