@@ -58,3 +58,20 @@ What this run leaves open:
   assertions run once the tile's registered reset reads high, and a random start can give that register a 1
   before the top's reset has reached it. The assertion has to wait for a reset that has acted; that is a change
   in the tile's RTL and is not made here.
+- The trunk buffers of the top's clock gave their output nets their own names. The sign-off command's netlist
+  reader refuses a net and an instance of one name, so the top's power, drop and stalled-power checks stopped, and
+  its parasitics check found the 14 trunk nets without parasitics. The flow now names those nets apart (commit
+  ad10979). A scratch route with that change gave 0 markers and the same slack, but the top has not been signed
+  off on it.
+- In shift mode rst_n is timed into the reset synchronizers' asynchronous pins and misses recovery by 3.7 ns at SS.
+  The functional mode meets setup, hold, recovery and removal at every corner.
+
+The top's sign-off run
+----------------------
+
+The whole run without the DRC deck (``signoff run signoff/rtu_top.toml -j 8 --only`` every group but drc, at
+commit 9c1320e) is in ``signoff/rtu_top_r16.txt``. The deck ran on its own (``--only drc``). While the run was
+going, the top's synthesized netlist was overwritten by a placement started with the placed tile's views and then
+synthesized again with the hand-off views, as the route had been. Synthesis gives the same netlist from the same
+inputs, but checks that read ``files.synth`` late in the run did read a rebuilt file.
+
