@@ -75,3 +75,8 @@ going, the top's synthesized netlist was overwritten by a placement started with
 synthesized again with the hand-off views, as the route had been. Synthesis gives the same netlist from the same
 inputs, but checks that read ``files.synth`` late in the run did read a rebuilt file.
 
+The DRC deck (``--only drc``, three threads) ran 136 windows of the top in 110 minutes and was then stopped to
+free the machine, so it gave no verdict. Its raw markers in those windows (147,376, most of them in the via
+enclosure rules V5.M6.AUX.2 and V4.M5.AUX.2 and the spacing rule M4.S.5) were not sorted into the rules that the
+command judges and those it leaves out, as it does for the tile.
+
