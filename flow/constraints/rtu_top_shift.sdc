@@ -29,11 +29,11 @@ source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 set tester [expr {0.40 * $period}]
-set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[15]}]
+set fabric_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready scan_in[15]}]
 set fabric_outputs [get_ports {hreadyout hresp hrdata* scan_out[15]}]
 set scan_compute_in [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { get_ports "scan_in\[$chain\]" }]
 set scan_compute_out [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { get_ports "scan_out\[$chain\]" }]
-set compute_inputs [concat [get_ports {rst_n disp_valid disp_data* done_ready tmax_valid tmax_data* leaf_ready}] \
+set compute_inputs [concat [get_ports {disp_valid disp_data* done_ready tmax_valid tmax_data* leaf_ready}] \
   [get_ports {l1_req_ready l1_rsp_valid l1_rsp_data*}] $scan_compute_in]
 set compute_outputs [concat [get_ports {disp_ready done_valid done_data* tmax_ready leaf_valid leaf_data*}] \
   [get_ports {l1_req_valid l1_req_addr* l1_rsp_ready}] $scan_compute_out]
@@ -58,7 +58,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Resets
-# rst_n and hresetn stay asynchronous in this mode too: their wire to the synchronizers' clear pins is bounded.
+# rst_n and hresetn stay asynchronous in this mode too, so they get no input delay on either clock: their wire to
+# the synchronizers' clear pins is bounded, as in the functional mode.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
