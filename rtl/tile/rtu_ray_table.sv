@@ -137,16 +137,16 @@ module rtu_ray_table
   int unsigned row_age;
   int unsigned update_age;
 
-`ifndef SYNTHESIS
   // The checks below start once reset has acted: from a random start the registered reset_n can read high at the
-  // first edges, before the top's reset has reached it, while the rest of the tile still holds random values.
+  // first edges, before the top's reset has reached it, while the rest of the tile still holds random values. The
+  // flag feeds only the checks, so synthesis removes it.
   bit reset_acted = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reset_acted <= 1'b1;
     end
   end
-`endif
 
   always_ff @(posedge clk) begin
     if (!reset_n || write_go) begin
@@ -166,7 +166,6 @@ module rtu_ray_table
     end
   end
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_n && reset_acted) begin
       assert (row_age < ROW_WRITE_CYCLES) else $error("ray row write later than %0d cycles", ROW_WRITE_CYCLES);
@@ -174,6 +173,5 @@ module rtu_ray_table
       assert (!(packet_go && packet_capture)) else $error("packet reads in consecutive cycles");
     end
   end
-`endif
 
 endmodule
