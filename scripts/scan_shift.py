@@ -93,14 +93,18 @@ def follow_buffers(level, net):
     return reached
 
 
-def source_port(level, net, limit=64):
-    """The input port that drives a net through buffers, inverters and clock gates: a clock or the scan enable."""
-    for _ in range(limit):
+def source_port(level, net, limit=1024, depth=None):
+    """The input port that drives a net through buffers, inverters and clock gates: a clock or the scan enable. The
+    limit only stops a loop: repair after placement strings scan_en through more than 64 buffers. The number of
+    cells passed is appended to depth, when given, for a port that was reached."""
+    for cells in range(limit):
         driver = level.driver.get(net)
         if driver is None:
             return None
         instance, pin = driver
         if instance is None:
+            if depth is not None:
+                depth.append(cells)
             return pin
         cell = level.module.instances[instance][0]
         if BUFFER.match(cell) or INVERTER.match(cell):
@@ -178,6 +182,7 @@ def check_structure(level, used, tile_chains=None):
     """Faults of a traced level: a scan flop or tile chain on no chain, a flop that is not a scan flop (the reset
     synchronizers aside), or a scan enable that does not come from scan_en."""
     problems = []
+    deepest = (-1, "")
     for name, (cell, pins) in level.module.instances.items():
         if SCAN_FLOP.match(cell) and name not in used:
             problems.append(f"scan flop {name} is on no chain")
@@ -189,9 +194,14 @@ def check_structure(level, used, tile_chains=None):
                     problems.append(f"chain {k} of {name} is on no chain")
         if SCAN_FLOP.match(cell) or CLOCK_GATE.match(cell) or cell == TILE:
             pin = "scan_en" if cell == TILE else "SE"
-            root = source_port(level, level.pin_net(name, pin))
+            depth = []
+            root = source_port(level, level.pin_net(name, pin), depth=depth)
             if root != "scan_en":
                 problems.append(f"{name}.{pin} comes from {root or 'no port'}, not scan_en")
+            elif depth[0] > deepest[0]:
+                deepest = (depth[0], f"{name}.{pin}")
+    if deepest[1]:
+        print(f"scan shift: scan_en reaches {deepest[1]} through {deepest[0]} cells, the most at this level")
     return problems
 
 
