@@ -31,8 +31,10 @@ minutes and was then killed by the kernel when the machine ran out of memory: it
 second top run (r18, below), a CI rehearsal and two power runs had been started beside it. By then it had reported
 22 groups; they are in ``signoff/rtu_top_r17.txt``, with the figures below. The groups it had not reported (ir,
 macros, routing, lvs, clocks, sdc, constrained, exceptions, levels, goals, faults) were started again on their own
-(``--only``, twelve cores, ``--out build/signoff/rtu_top_r17b``) on the same files; that run had not ended when
-this record was written. So the top has no whole run with a verdict yet. What the run found:
+(``--only``, twelve cores, ``--out build/signoff/rtu_top_r17b``) on the same files. In its first 52 minutes it reported lvs, which
+passed (7 of 7 items); the other ten (ir, macros, routing, clocks, sdc, constrained, exceptions, levels, goals,
+faults) had not reported when this record was written, and are not judged here. So the top has no whole run with
+a verdict yet. What the run found:
 
 - Passed now: gate-level runs (all twelve runs on the synthesized and on the final netlist, each from three
   random starts and from all ones), power (410.2 mW on the workload, each tile counted at its own 25.36 mW),
