@@ -47,10 +47,10 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rtu_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, through the tiles' scan_in pins, which the RTL ties low; a tile reads them only while scan_en is 1, as its own equivalence shows with its scan_in ports left free, so the top is compared with them held low"
 
 # Coverage
 [[coverage.exclude]]
