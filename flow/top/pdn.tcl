@@ -17,7 +17,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Band grid and mesh
 # pdngen's default via arrays between the upper straps break the deck's cut spacing, so each connection above M5
-# gets a cut pitch. Straps 1 um wide or more need 1 um of spacing over a parallel run of 1.8 um.
+# gets a cut pitch. Straps 1 um wide or more need 1 um of spacing over a parallel run of 1.8 um. A via stack from
+# M5 to M8 keeps to five rows of cuts: its M6 landing runs across M6's direction, where M6 may be 640 nm wide at most
+# (M6.W.2), and fourteen rows under a 1.6 um strap made it 1.54 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -26,12 +28,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20 -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles: their M5 straps meet the mesh from above
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rtu_tile
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 # SRAMs: straps of their own on M5, at the tile's pitch so that a stack macro gets several, join their M4 rails
 # to the mesh
@@ -39,7 +41,7 @@ set srams [lsearch -all -inline -not [macro_masters [ord::get_db_block]] rtu_til
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 pdngen
 check_power_grid -net VDD
