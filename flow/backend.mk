@@ -25,8 +25,6 @@ check-gds-merge-bad:
 
 ifneq ($(LEVEL),)
 SETTINGS += flow/backend.mk
-ROUTE_SCRIPTS = $(addprefix flow/common/,global_route.tcl detail_route.tcl finish.tcl views.tcl)
-FLOW_COMMON := $(filter-out $(ROUTE_SCRIPTS),$(FLOW_COMMON))
 
 # Hold is repaired at FF beside setup at SS. The tile's own views follow their corner; the SRAMs have one view.
 export FAST_LIB_FILES = $(FAST_LIBS) $(subst _SS.lib,_FF.lib,$(MACRO_LIBS))
