@@ -75,7 +75,7 @@ export LIB_FILES = $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
 export ADDITIONAL_LEFS = $(SLVT_LEF) $(MACRO_LEFS)
 SETTINGS = Makefile tools/synthesis.mk flow/$(LEVEL)/config.mk
 # The routing stages' own scripts stay out of the placement stages' stamps
-ROUTE_SCRIPTS = $(addprefix flow/common/,global_route.tcl detail_route.tcl finish.tcl views.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/common/,global_route.tcl detail_route.tcl finish.tcl eco.tcl views.tcl)
 FLOW_COMMON = $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/common/*.tcl))
 
 # Synthesis in LVT alone; repair may take SLVT later

@@ -32,13 +32,19 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# The routed-database ECO of the final stage: paths that miss this setup slack (ps) at SS give up hold buffers that
+# they don't need at FF, keeping this hold slack (ps)
+export ECO_SETUP_TARGET = 5
+export ECO_HOLD_MARGIN = 15
+ROUTE_EXTRA_finish = flow/common/eco.tcl
+
 # Routing stages, each from the database of the one before
 ROUTE_STAGES = 9_global_route:8_placed.def:global_route 10_detail_route:9_global_route.odb:detail_route \
   11_final:10_detail_route.odb:finish
 
 define route_stage
 $(R)/$(1).hash: $(R)/$(2) FORCE
-	$$(call stamp,$(R)/$(2) flow/common/$(3).tcl $(FLOW_COMMON) $(SDC_FILE) $(SETTINGS) $(MACRO_LIBS) $(FAST_LIB_FILES))
+	$$(call stamp,$(R)/$(2) flow/common/$(3).tcl $(ROUTE_EXTRA_$(3)) $(FLOW_COMMON) $(SDC_FILE) $(SETTINGS) $(MACRO_LIBS) $(FAST_LIB_FILES))
 $(R)/$(1).odb: $(R)/$(1).hash
 	@echo "== $(DESIGN_NAME) $(1)"
 	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(R)/logs/$(1).time \
