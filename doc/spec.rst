@@ -1019,7 +1019,11 @@ port (66 pins) on the east edge.
 
 Tiles route signals on M2 to M5 and keep their power grid on M1, M2 and
 M5. The top routes signals on M2 to M7, crosses the tiles on M6 and M7, and
-carries its power mesh on M8 and M9, fed from bump points on M9.
+carries its power mesh on M8 and M9, fed from bump points on M9. The via
+stacks from the M5 straps up to M8 keep to five rows of cuts, so that
+their landing on M6 stays within the 640 nm that M6 may be wide across its
+direction (rule M6.W.2); a full row under a 1.6 um M8 strap made it
+1.54 um wide (run r17).
 
 
 Clock tree
