@@ -32,10 +32,8 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# The routed-database ECO of the final stage: paths that miss this setup slack (ps) at SS give up hold buffers that
-# they don't need at FF, keeping this hold slack (ps)
-export ECO_SETUP_TARGET = 5
-export ECO_HOLD_MARGIN = 15
+# The routed-database ECO of the final stage buffers input ports that meet logic directly with this cell
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
 ROUTE_EXTRA_finish = flow/common/eco.tcl
 
 # Routing stages, each from the database of the one before

@@ -1,50 +1,30 @@
-# Routed-database ECO: hold buffers that a late path no longer needs
+# Routed-database ECO: a buffer between each input port and the logic that it drives
 #
-# Hold repair pads a path on the estimates of global routing. Once routed, a path can miss setup at SS while it meets
-# hold at FF by more than the padding needs: the L1 response inputs, whose capture registers are clocked early at SS
-# and late at FF against the register that their budget counts from, carried six to eight buffers and 43 ps of hold
-# slack where setup missed by up to 9 ps (run r19). On each path that misses the setup target, the hold buffers
-# nearest the capture register are taken out while the hold slack through each one, less the delays at FF of those
-# taken out before it, keeps the hold margin. Extracted parasitics must be loaded at both corners. Returns the
-# buffers removed.
-proc trim_hold_buffers {setup_target hold_margin} {
-  set ends [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $setup_target]
-  set delays [dict create]
-  foreach path_end $ends {
-    set chain {}
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set inst [$pin instance]
-      if {$inst ne "NULL" && [$pin is_driver] && [string match hold* [get_name $inst]]} {
-        lappend chain [get_name $inst]
+# Ports are buffered at placement, but setup repair may take such a buffer out again: in run r19 it removed the one
+# on disp_valid, which then met an AND gate directly. Each input port whose net reaches a cell other than a buffer
+# gets a new buffer behind it, which takes over all the port's loads. Clock ports are left out, and so are the ports
+# named in skip, which the constraints hold constant in every mode, as sign-off's check leaves them out: the scan
+# enable reaches the tile's clock gates directly. Returns the ports buffered.
+proc buffer_bare_inputs {buffer_cell skip} {
+  set block [ord::get_db_block]
+  set clock_ports [lmap clock [all_clocks] { get_name [get_property $clock sources] }]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in [concat $clock_ports $skip]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![[get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] is_buffer]} {
+        set bare 1
       }
     }
-    set spent 0.0
-    foreach name [lreverse $chain] {
-      if {[dict exists $delays $name]} {
-        set spent [expr {$spent + [dict get $delays $name]}]
-        continue
-      }
-      lassign [hold_through $name] hold delay
-      if {$hold - $spent - $delay < $hold_margin} break
-      set spent [expr {$spent + $delay}]
-      dict set delays $name $delay
+    if {$bare} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_input \
+        -net_name port_input
+      lappend buffered [$bterm getName]
     }
   }
-  set removed [dict keys $delays]
-  if {[llength $removed] > 0} {
-    remove_buffers {*}$removed
-  }
-  return $removed
-}
-
-# The worst hold slack at FF through a buffer, and the buffer's delay on that path
-proc hold_through {name} {
-  set path_end [lindex [find_timing_paths -path_delay min -scene fast -through [get_pins $name/Y]] 0]
-  set arrivals [dict create]
-  foreach point [get_property $path_end points] {
-    dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
-  }
-  list [get_property $path_end slack] [expr {[dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+  return $buffered
 }

@@ -12,18 +12,16 @@ if {$::env(ROUTED_REPAIR)} {
   repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $::env(ROUTED_HOLD_MARGIN)
 }
 
-# ECO on the routed database: hold buffers that late paths no longer need come out, and their nets are routed again
+# ECO on the routed database: input ports that meet logic with no buffer get one, and the changed nets are routed
+# again
 source flow/common/eco.tcl
-extract_parasitics -for_timing
 global_route -start_incremental
-set removed [trim_hold_buffers $::env(ECO_SETUP_TARGET) $::env(ECO_HOLD_MARGIN)]
+set buffered [buffer_bare_inputs $::env(PORT_BUFFER) scan_en]
+detailed_placement
 global_route -end_incremental
-puts "eco: [llength $removed] hold buffers removed"
-if {[llength $removed] > 0} {
+puts "eco: [llength $buffered] input ports buffered: $buffered"
+if {[llength $buffered] > 0} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-  extract_parasitics -for_timing
-  report_worst_slack -max
-  report_worst_slack -min
 }
 
 # Filler and supplies
