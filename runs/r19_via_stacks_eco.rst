@@ -65,8 +65,12 @@ a CI rehearsal at four threads beside it. Verdicts as reported (excerpt ``signof
   the L1 response inputs whose hold buffers the ECO had taken out (l1_rsp_data[58] the worst); electrical, one port
   that meets logic with no buffer between, disp_valid; ir, 5.81% static drop on VDD (40.7 mV, at lane 7's stack
   macro near (420.4, 150.9) um) and 3.31% on VSS, against 2%, with the supply fed at the 25 M9 pin shapes. This is
-  the first top run whose ir group reported, so there is no earlier figure to compare with; the drop has not been
-  diagnosed yet, and it stands in the pending list.
+  the first top run whose ir group reported, so there is no earlier figure to compare with. Read from the group's
+  voltage maps: on VDD the eight southern stack macros are at 4.8 to 5.8% and every tile's pins at 3.2%; on VSS
+  the band's cells near (274.5, 146.9) um at 3.3% and the tiles at 3.2%. The supply enters on M9 straps that run
+  the die's height, so the drop lies below them, where the macros and tiles hang on the M5 to M8 via stacks that
+  this run cut to five rows of cuts. That points to the stacks, but no layout has tested it; it stands in the
+  pending list.
 - Not reported when this record was written, 229 minutes in: routing, clocks, sdc, constrained, exceptions,
   levels, goals, faults and record. They are not judged on r19.
 
