@@ -69,8 +69,11 @@ a CI rehearsal at four threads beside it. Verdicts as reported (excerpt ``signof
   voltage maps: on VDD the eight southern stack macros are at 4.8 to 5.8% and every tile's pins at 3.2%; on VSS
   the band's cells near (274.5, 146.9) um at 3.3% and the tiles at 3.2%. The supply enters on M9 straps that run
   the die's height, so the drop lies below them, where the macros and tiles hang on the M5 to M8 via stacks that
-  this run cut to five rows of cuts. That points to the stacks, but no layout has tested it; it stands in the
-  pending list.
+  this run cut to five rows of cuts. The ir group run alone on r17's layout (``--only ir``, commit 89ad818, its
+  fourteen-row stacks) read 3.46% on VDD (24.2 mV), worst at the same stack macro of lane 7, with every tile's pins
+  at 0.0%. So the five-row stacks cost the tiles 3.2% and the stack macros 2.3%, and the stack macros miss the 2%
+  limit even without them. Its VSS figure had not been written when this record was. It stands in the pending
+  list; no grid change has been tried.
 - Not reported when this record was written, 229 minutes in: routing, clocks, sdc, constrained, exceptions,
   levels, goals, faults and record. They are not judged on r19.
 
