@@ -7,17 +7,17 @@
 # enable reaches the tile's clock gates directly. Returns the ports buffered.
 proc buffer_bare_inputs {buffer_cell skip} {
   set block [ord::get_db_block]
-  set clock_ports [lmap clock [all_clocks] { get_name [get_property $clock sources] }]
+  set left_out [concat [lmap clock [all_clocks] { get_name [get_property $clock sources] }] $skip]
   set buffered {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in [concat $clock_ports $skip]} continue
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $left_out} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     set bare 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {![[get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] is_buffer]} {
+      if {[$iterm isInputSignal] && ![[lindex [get_lib_cells [[[$iterm getInst] getMaster] getName]] 0] is_buffer]} {
         set bare 1
+        break
       }
     }
     if {$bare} {

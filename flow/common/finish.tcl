@@ -17,7 +17,9 @@ if {$::env(ROUTED_REPAIR)} {
 source flow/common/eco.tcl
 global_route -start_incremental
 set buffered [buffer_bare_inputs $::env(PORT_BUFFER) scan_en]
-detailed_placement
+if {[llength $buffered] > 0} {
+  detailed_placement
+}
 global_route -end_incremental
 puts "eco: [llength $buffered] input ports buffered: $buffered"
 if {[llength $buffered] > 0} {
