@@ -39,9 +39,11 @@ step tile-scan-shift make scan-shift LEVEL=tile NETLIST=$tile.v TILE_NETLIST=$ti
 step top-scan-shift make scan-shift LEVEL=top NETLIST=$top.v TILE_NETLIST=$tile.v
 step reset-x make reset-x
 
-# Targets that the command does not measure, skew across the levels and flat timing on the routed layouts
+# Targets that the command does not measure, and skew across the levels and flat timing on the routed layouts,
+# both with the final stage's extracted parasitics
 step targets make targets
-step skew make skew TILE_DEF=$tile.def TOP_DEF=$top.def
+step skew make skew TILE_DEF=$tile.def TOP_DEF=$top.def TILE_SPEF_SS=$tile.spef TOP_SPEF_SS=$top.spef \
+  PARASITICS="extracted by the final layout stage"
 step flat-timing make flat-timing TILE_DEF=$tile.def TOP_DEF=$top.def TILE_NETLIST=$tile.v TOP_NETLIST=$top.v \
   TILE_SPEF_SS=$tile.spef TOP_SPEF_SS=$top.spef PARASITICS="extracted by the final layout stage"
 
