@@ -1103,7 +1103,10 @@ Skew and timing across the levels
 ---------------------------------
 
 Two checks of the project's own measure what neither level sees alone. Both read the placed layouts of both levels
-by default, and take a sign-off run's netlists and parasitics in their place through make variables.
+by default, and take a sign-off run's netlists and parasitics in their place through make variables. ``make
+signoff`` gives both the final layout stage's netlists and extracted parasitics. The skew of record before run r22
+was read with parasitics estimated from the placement of the routed layouts, which put run r20 at 59.0 ps and
+29.8 ps; read from the extracted parasitics, r20 has 120.9 ps and 54.8 ps, and both limits are missed.
 
 ``make skew`` writes the clock arrival (midway between early and late) at every register of the top and of the
 tile, at SS and at FF, each level in its own session. A tile register's arrival is its arrival inside the tile
@@ -1369,8 +1372,20 @@ analysis counts its ray table and its standard cells. The top's analysis
 counts the four node cache macros (12 mW), the sixteen stack macros
 (16 mW), its own standard cells and each of the eight tiles at the tile's
 full-load power from the tile's own sign-off run (review finding S5).
-Power and IR drop have not been run yet at either level, since the
-placements of runs r02 and r03 stop before them.
+The sign-off power group takes the SRAMs' power from their Liberty views at
+the workload's activity instead: 7.2 mW per stack macro and 6.2 mW per node
+cache macro in run r19, 411 mW for the top in all.
+
+The top's grid feeds the whole die from M9 straps at a 10 um pitch, over M8
+straps at 10.141 um, 1/25 of the distance between the two tile rows'
+middles, placed so that a VSS and a VDD strap run 1.3 um either side of
+each tile's middle row, where the drop analysis takes a hard block's
+current in. The band has M5 straps at 5.952 um that stop 1 um short of each
+SRAM, and the SRAMs have their own M5 straps at 1.488 um; every M5 to M8
+via stack keeps to five rows of cuts (rule M6.W.2). The tile's drop is
+0.22% (run r17); the top's is given in the README with the run that made
+it (5.81% on VDD in run r19 with straps at 20 um and one VDD M8 strap per
+stack macro; run r22 for the present grid).
 
 Cells, threshold voltages and power
 -----------------------------------
@@ -1387,7 +1402,7 @@ Standard-cell power while stalled with packets held is at most 15% of full
 load on the sustained workload. During a stall every tile's pipeline and
 the top's packet path are clock-gated, so what remains is leakage, the
 clock tree up to the gates and the lane logic that runs outside the stall.
-This figure has not been measured yet.
+It is 9.6% in run r17 and 9.5% in run r22.
 
 Cell count and outline
 ----------------------

@@ -74,6 +74,8 @@ a CI rehearsal at four threads beside it. Verdicts as reported (excerpt ``signof
   at 0.0%. So the five-row stacks cost the tiles 3.2% and the stack macros 2.3%, and the stack macros miss the 2%
   limit even without them. Its VSS figure had not been written when this record was. It stands in the pending
   list; no grid change has been tried.
+  Correction, from run r22's record: that r17 run gave the tiles 0 W (207 mW in all), so its tiles' 0.0% is no
+  comparison, and the tiles' 3.2% here comes from their M5 straps' run to the M8 straps, not from the stacks.
 - Not reported when this record was written, 229 minutes in: routing, clocks, sdc, constrained, exceptions,
   levels, goals, faults and record. They are not judged on r19.
 
