@@ -74,11 +74,14 @@ at global route (all with free tracks), 0 router markers and 0 wiring faults. Th
   but with the tiles at 0 W (205.95 mW in all), and nothing in the run failed on it; the power group's note says
   that rtu_tile's power is only what its Liberty states. Those figures do not judge the grid.
 - ``--only ir -j 6`` again with the tile's whole sign-off run (r17, SIGNOFF PASS, the same tile GDS and RTL) in
-  place: the same 1.09% on VDD with the tiles again at 0 W. The whole run of r19 counted each tile at its own
-  run's 25.4 mW; these runs with ``--only`` did not, and whether the levels group brings the tiles' power in was
-  not settled when this was written. The drop of r22 with the tiles' power is therefore not judged yet; the
-  scratch estimate of this grid with the tiles' power read 1.13% and 1.32%. The two pending rows stay, with these
-  figures.
+  place: the same 1.09% on VDD with the tiles again at 0 W, and so with ``--only ir,levels``. The whole run of
+  r19 counted each tile at its own run's 25.4 mW. The cause: the tile's GDS in r22's build had been written again
+  by the merge and differed from the one that the tile's sign-off run judged in its date records alone (1,080
+  bytes, the same size), so the top did not take that run as the tile's. The GDS merge writes the time into each
+  structure, so a rebuilt GDS needs the tile's run again; writing the GDS without dates would end that. A run of
+  ``--only ir,levels`` with the judged file copied back had not reported when this was written. The drop of r22
+  with the tiles' power is therefore not judged yet; the scratch estimate of this grid with the tiles' power read
+  1.13% and 1.32%. The two pending rows stay, with these figures.
 - ``--only lvs`` (in a run with drc, stopped after lvs for a faster drc run): 7 of 7.
 - ``--only drc -j 10``: 3 of 3 items passed on 390 of the die's 1,950 windows (5,447 s).
 
