@@ -79,9 +79,9 @@ at global route (all with free tracks), 0 router markers and 0 wiring faults. Th
   by the merge and differed from the one that the tile's sign-off run judged in its date records alone (1,080
   bytes, the same size), so the top did not take that run as the tile's. The GDS merge writes the time into each
   structure, so a rebuilt GDS needs the tile's run again; writing the GDS without dates would end that. A run of
-  ``--only ir,levels`` with the judged file copied back had not reported when this was written. The drop of r22
-  with the tiles' power is therefore not judged yet; the scratch estimate of this grid with the tiles' power read
-  1.13% and 1.32%. The two pending rows stay, with these figures.
+  ``--only ir,levels -j 14`` with the judged file copied back counted each tile at its run's power (409 mW in
+  all) and passed: 1.15% on VDD (8.1 mV) and 1.23% on VSS (8.6 mV), worst at the tiles' pins, against 2%
+  (2,296 s); levels passed 1 of 1. The two IR rows left the pending list.
 - ``--only lvs`` (in a run with drc, stopped after lvs for a faster drc run): 7 of 7.
 - ``--only drc -j 10``: 3 of 3 items passed on 390 of the die's 1,950 windows (5,447 s).
 
@@ -106,7 +106,8 @@ and 54.8 ps on the beat and stall paths (its figures of record were 59.0 ps and 
 missed before this grid as well. The top's own registers spread over 503 to 604 ps on r20 and 529 to 646 ps on
 r22, and the tiles' clock pins over 247.1 to 257.8 ps and 255.5 to 271.8 ps: the trunk and the tree builder's
 trees under its taps are balanced on estimated wires, and the routed clock wires differ from the estimate,
-probably more so with twice the via stacks in the way on M6 and M7 (not measured apart). On r22 the latest registers are the dispatch input
+probably more so with twice the via stacks in the way on M6 and M7 (not measured apart). On r22 the latest
+registers are the dispatch input
 buffer's (2,700 registers, a mean of 577 ps and up to 646 ps), the lanes' means lie at 551 to 563 ps, and the
 tile registers start at 491 ps. ``make signoff`` now reads skew from the extracted
 parasitics (commit cbf0c34). Both skew rows are back in the pending list. Flat timing of the beat, lane enable and
@@ -117,5 +118,6 @@ Other sign-off groups
 
 The groups routing, clocks, sdc, constrained, exceptions, levels, goals and faults were started on r20 alone
 (``--only``, -j 6, from 09:00). They had reported nothing after two and a half hours, its timing audits being the
-slow part, and the run was stopped to free memory for r22's ir group. They remain unjudged on any top layout but
-routing, which passes on r22.
+slow part, and the run was stopped to free memory for r22's ir group. A run of clocks, sdc, constrained,
+exceptions, levels, goals and faults on r22 (-j 6, from about 12:05) was stopped at 12:44 with nothing reported,
+to give the ir run the cores. Of these groups only routing and levels have passed on a top layout (r22).
