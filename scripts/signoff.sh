@@ -41,11 +41,11 @@ step reset-x make reset-x
 
 # Targets that the command does not measure, and skew across the levels and flat timing on the routed layouts,
 # both with the final stage's extracted parasitics
+extracted=(TILE_SPEF_SS=$tile.spef TOP_SPEF_SS=$top.spef PARASITICS="extracted by the final layout stage")
 step targets make targets
-step skew make skew TILE_DEF=$tile.def TOP_DEF=$top.def TILE_SPEF_SS=$tile.spef TOP_SPEF_SS=$top.spef \
-  PARASITICS="extracted by the final layout stage"
+step skew make skew TILE_DEF=$tile.def TOP_DEF=$top.def "${extracted[@]}"
 step flat-timing make flat-timing TILE_DEF=$tile.def TOP_DEF=$top.def TILE_NETLIST=$tile.v TOP_NETLIST=$top.v \
-  TILE_SPEF_SS=$tile.spef TOP_SPEF_SS=$top.spef PARASITICS="extracted by the final layout stage"
+  "${extracted[@]}"
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "signoff: $passed passed, $failed failed"
