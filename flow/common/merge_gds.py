@@ -54,7 +54,11 @@ def main():
         out_top = out.create_cell(top.name)
         out_top.copy_tree(top)
         layout = out
-    layout.write(out_file)
+    # GDS without the dates of its library and structures, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(out_file)
+    save.gds2_write_timestamps = False
+    layout.write(out_file, save)
     print(f"wrote {out_file}")
     return 0
 
