@@ -100,10 +100,15 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_PAD = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_REACH = 40
 
-# Tile clock pins: buffers ahead of each until the pin's arrival and the tile's own insertion delay (271 ps on average at
-# the tile's placement) meet the mean latency of the beat and stall registers, which the tile's capture flops must
-# stay within 40 ps of. BUFx2 pads overshoot that mean by less than the BUFx4 ones.
-export TILE_INSERTION_DELAY = 271
+# Tile clock pins: buffers ahead of each until the pin's arrival and the tile's own insertion delay meet the mean
+# latency of the beat and stall registers, which the tile's capture flops must stay within 40 ps of. BUFx2 pads
+# overshoot that mean by less than the BUFx4 ones. The insertion delay is the mean clock arrival at the tile's
+# registers, which the tile's views give beside its Liberty: from the extracted parasitics of the routed tile in its
+# hand-off views, from the placement in the placed tile's. A fixed 271 ps, taken from the placed tile, stood here up
+# to run r22, where the routed tile's registers have 244.3 ps with extracted parasitics, so that the tiles' registers
+# came about 27 ps ahead of the top's. The stages don't stamp this file: a tile that changes its insertion delay
+# changes its Liberty too, which the top's synthesis stamps.
+export TILE_INSERTION_FILE = $(TILE_VIEWS)/rtu_tile_insertion_SS.txt
 export TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
 export TILE_CLOCK_TARGET = u_packet_unit.u_issue.beat_* u_packet_unit.g_pair*pair_stall*
 

@@ -42,11 +42,18 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
 set_propagated_clock [all_clocks]
 
 # Columns to the latest one, then the SRAM taps, then the tile pins to the top's registers with the tile's own tree
+set in [open $::env(TILE_INSERTION_FILE)]
+set tile_insertion [lindex [lsearch -inline -not -glob [split [read $in] "\n"] "#*"] 0]
+close $in
+if {![string is double -strict $tile_insertion]} {
+  error "no insertion delay in $::env(TILE_INSERTION_FILE)"
+}
+puts "clock: the tile's insertion delay is $tile_insertion ps ($::env(TILE_INSERTION_FILE))"
 balance_leaves $block $leaves $columns $::env(CLOCK_PAD) $::env(CLOCK_COLUMN_TOLERANCE) 4 \
   [lmap cell $early_cells {get_full_name $cell}]
 tap_sram_clocks $block $sram_clocks $::env(SRAM_CLOCK_LEAD) $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_PAD) \
   $::env(SRAM_CLOCK_REACH)
-balance_block_clocks $block rtu_tile $::env(TILE_INSERTION_DELAY) $::env(TILE_CLOCK_BUFFER) 5 \
+balance_block_clocks $block rtu_tile $tile_insertion $::env(TILE_CLOCK_BUFFER) 5 \
   [get_cells $::env(TILE_CLOCK_TARGET)]
 set_dont_touch [get_cells clock_*]
 set_propagated_clock [all_clocks]
