@@ -1070,9 +1070,12 @@ After the trees are built, three steps line the levels up.
 2. The SRAM clock pins get their own buffers, tapped from their column's tree early enough that the macros see the
    clock about 40 ps (node cache) or 20 ps (stacks) before the registers around them. This covers the macros'
    50 ps hold requirement without chains of hold buffers.
-3. Each tile's clock pin gets BUFx2 pads until its arrival plus the tile's own insertion delay (271 ps on average
-   at the tile's placement) meets the mean arrival of the beat and stall registers, which the tile's capture
-   flops must stay within 40 ps of. A pad can only delay a pin, so a tile pin that already arrives late stays late.
+3. Each tile's clock pin gets BUFx2 pads until its arrival plus the tile's own insertion delay meets the mean
+   arrival of the beat and stall registers, which the tile's capture flops must stay within 40 ps of. A pad can
+   only delay a pin, so a tile pin that already arrives late stays late. The insertion delay is the mean clock
+   arrival at the tile's registers, which the tile's views give beside its Liberty: 238.6 ps from the routed
+   tile's extracted parasitics (run r23). Up to run r22 a fixed 271 ps, the placed tile's figure, stood here, and
+   the routed tiles' registers came about 27 ps ahead of the top's.
 
 The tile and its own tree are unchanged. Its clock pin sits at the middle of the edge that faces the band, so the
 tap is at most about 55 um away.
@@ -1106,7 +1109,8 @@ Two checks of the project's own measure what neither level sees alone. Both read
 by default, and take a sign-off run's netlists and parasitics in their place through make variables. ``make
 signoff`` gives both the final layout stage's netlists and extracted parasitics. The skew of record before run r22
 was read with parasitics estimated from the placement of the routed layouts, which put run r20 at 59.0 ps and
-29.8 ps; read from the extracted parasitics, r20 has 120.9 ps and 54.8 ps, and both limits are missed.
+29.8 ps; read from the extracted parasitics, r20 has 120.9 ps and 54.8 ps, and r22 155.0 ps and 69.5 ps, all
+missed. Run r23 meets both limits with the extracted parasitics (below).
 
 ``make skew`` writes the clock arrival (midway between early and late) at every register of the top and of the
 tile, at SS and at FF, each level in its own session. A tile register's arrival is its arrival inside the tile
@@ -1127,7 +1131,8 @@ the parasitics are estimated from the placement, and the output says so.
 Results
 -------
 
-The figures below come from run r14, with parasitics estimated from the placement.
+The figures below come from run r23, on the final layouts of both levels with the final stage's extracted
+parasitics (``make skew`` and ``make flat-timing`` as ``make signoff`` calls them).
 
 .. list-table::
    :header-rows: 1
@@ -1139,31 +1144,31 @@ The figures below come from run r14, with parasitics estimated from the placemen
      - FF
    * - spread of all register arrivals, top and tiles
      - 100 ps
-     - 57.7 ps
-     - not run
+     - 93.8 ps
+     - 85.3 ps
    * - spread of beat and stall registers and tile capture flops
      - 40 ps
-     - 52.8 ps, missed
-     - not run
+     - 37.6 ps
+     - 29.1 ps
    * - worst beat path, setup (SS) and hold (FF)
      - 0 ps
-     - +132.5 ps
-     - +53.6 ps
+     - +20.5 ps
+     - +80.9 ps
    * - worst lane-enable path
      - 0 ps
-     - +132.6 ps
-     - +117.8 ps
+     - +128.5 ps
+     - +103.2 ps
    * - worst stall path
      - 0 ps
-     - +224.1 ps
-     - +84.5 ps
+     - +135.5 ps
+     - +83.1 ps
 
-Every path across the tile boundary has positive slack in both modes, but the 40 ps bound of review finding R9 is
-missed in r14: the top's tree came out earlier than in the run before it (where the spread was 31.0 ps at SS and
-23.3 ps at FF), and the tile pins, which take no pad, arrive after the beat and stall registers. The skew check stops
-at the SS failure, so FF was not run. Meeting the bound again needs a later clock for the beat and stall registers,
-which have the room for it on their paths into the tiles.
-
+Both bounds are met, with 6.2 ps and 2.4 ps to spare at SS. The earliest registers are in the lanes (518.4 ps),
+the latest in the dispatch input buffer (612.3 ps): each of its 64-bit words sits behind one clock gate whose
+registers spread over about 160 by 115 um, and its routed clock nets run longer than the tree builder's estimate,
+so that these registers come up to about 80 ps later than the tree was balanced for. That tail takes most of the
+margin; the record of run r23 lists what was tried against it. Every path across the tile boundary has positive
+slack in both modes.
 
 Sizes and margins
 =================
@@ -1385,7 +1390,9 @@ SRAM, and the SRAMs have their own M5 straps at 1.488 um; every M5 to M8
 via stack keeps to five rows of cuts (rule M6.W.2). The tile's drop is
 0.22% (run r17); the top's is given in the README with the run that made
 it (5.81% on VDD in run r19 with straps at 20 um and one VDD M8 strap per
-stack macro; run r22 for the present grid).
+stack macro; 1.15% in run r22 and 1.68% in run r23 with the present grid,
+where the worst points moved from the tiles' pins into the band: VDD near
+its east end, VSS beside a clock trunk tap).
 
 Cells, threshold voltages and power
 -----------------------------------
