@@ -1409,7 +1409,7 @@ Standard-cell power while stalled with packets held is at most 15% of full
 load on the sustained workload. During a stall every tile's pipeline and
 the top's packet path are clock-gated, so what remains is leakage, the
 clock tree up to the gates and the lane logic that runs outside the stall.
-It is 9.6% in run r17 and 9.5% in run r22.
+It is 9.6% in run r17 and 9.5% in runs r22 and r23.
 
 Cell count and outline
 ----------------------

@@ -82,6 +82,8 @@ Own checks on the final netlists, DEFs and the final stage's extracted parasitic
 - Scan shift passes through the 16 chains of the top.
 - Channels 9.99 um; SLVT share 0.72% / 16.52% / 6.18%; placed cells 512,725 (8 x 41,938 + 177,221): missed, as
   before.
+- Stalled standard-cell power (``make target-stalled-power``, four power runs of sign-off on the final layouts):
+  21.99 mW stalled against 232.64 mW at full load, 9.5% of the macro (limit 15%).
 
 Sign-off of r23
 ---------------
@@ -104,4 +106,4 @@ run r23t under ``build/signoff/rtu_tile``:
   applicable (no fault listed).
 
 Not run on r23: lock, coverage and mutants (RTL only; the CI run passes them on this commit), record (it needs a
-whole run), and the stalled power target of the project's own (r22's 9.5% stands).
+whole run).
