@@ -93,7 +93,9 @@ run r23t under ``build/signoff/rtu_tile``:
 
 - slack 42 of 42 (+3.4 ps of setup in the functional mode at SS, a stack macro's read data into lane 3's ray
   state; +5.4 ps of hold at FF, ``l1_req_ready`` into the ``l1_req_valid`` register), electrical 13 of 13,
-  parasitics 3 of 3, corners 11 of 11 (4,258 s at -j 6).
+  parasitics 3 of 3, corners 11 of 11 (4,258 s at -j 6), and in the same run, after the timing audits of both
+  modes at SS (about an hour each), clocks 16 of 16, sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3
+  (11,352 s). These four had not reported on a top layout before.
 - ir 2 of 2: 1.68% on VDD (11.8 mV) and 1.50% on VSS (10.5 mV) against 2%, with each tile at its own run's 25.36
   mW (410.5 mW in all). The worst points moved from the tiles' pins (r22, 1.15% and 1.23%) into the band: VDD at
   (427.7, 232.5) um near its east end, VSS at (187.6, 191.7) um beside the trunk's tap for column 1. Not read
