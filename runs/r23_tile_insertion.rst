@@ -36,8 +36,8 @@ What changed
 
 - Each level's view step writes the mean clock arrival at its registers beside its Liberty,
   ``DESIGN_insertion_SS.txt``: from the final stage's extracted parasitics in the hand-off views (238.6 ps for the
-  routed tile; the constraints of the views have no driving cell, which makes it about 6 ps less than the skew
-  check's 244.3 ps), from the placement in the placed tile's views. The top's placement stage reads the tile's
+  routed tile, about 6 ps less than the skew check's 244.3 ps; the views' constraints give the clock port no
+  driving cell, the likely cause, not measured apart), from the placement in the placed tile's views. The top's placement stage reads the tile's
   figure in place of the fixed 271 ps (commit f594d35).
 - The GDS merge writes no dates, so that the same layout gives the same GDS (commit 1ebbd94). Up to r22 a rebuilt
   tile GDS differed from the one that the tile's sign-off run had judged, and the top then took the tiles at 0 W
@@ -107,5 +107,6 @@ run r23t under ``build/signoff/rtu_tile``:
 - bench 16 of 16; goals open on its pending row (3.365 ray-node tests a cycle against 3.6); faults not
   applicable (no fault listed).
 
-Not run on r23: lock, coverage and mutants (RTL only; the CI run passes them on this commit), record (it needs a
-whole run).
+Not applicable: antenna, frozen and rebuilt (``--only antenna,frozen,rebuilt``). Not run on the layout: lock,
+coverage and mutants, which judge the RTL alone; the CI run of commit f594d35 passes them. Not run at all: record,
+which needs a whole run.
