@@ -1606,6 +1606,26 @@ flips between hit and miss, with every exponent range, the special values,
 stalls of every pattern, t_max updates at their earliest legal spacing and
 resets in mid-traffic, and check every frame against the model.
 
+The mutants check of the CI run of commit 4491ca1 passed at both levels
+with four surviving mutants. For each, the reasoning below, read from the
+RTL and not proved by a tool, finds no input that changes an output in a
+way that this specification fixes, so no better test was written:
+
+- Tile, mutant 1: bit 6 of an offset's scaled exponent held at 1 in the
+  comparison that limits where the tail of X/256 starts. It moves the tail
+  start only for scaled exponents of 1 to 15, and the tail terms are read
+  only in the large range, above 15, so no frame changes.
+- Tile, mutant 97: a tester stage's clock gate enabled in every cycle
+  without stall, also outside its packet's span. The stage then reloads
+  in steps whose results no frame reads, which changes power, not function.
+- Top, mutant 7: bit 2 of lane 7's resume depth cleared when its
+  candidate is taken. The register is read again only by a root operation
+  before the next candidate loads it, and a root takes depth 1 and reads no
+  stack.
+- Top, mutant 16: bit 2 of lane 1's done picker group state inverted. It
+  changes the order in which the lane reports its END_PENDING rays, which
+  this specification does not fix.
+
 The project's own scripts cover what the sign-off command does not: the
 floorplan check (utilization, keep-outs, pin sides, macro orientation,
 scan chains and routing layers), the target checks below (channels, SLVT

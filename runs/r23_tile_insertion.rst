@@ -96,6 +96,14 @@ run r23t under ``build/signoff/rtu_tile``:
   parasitics 3 of 3, corners 11 of 11 (4,258 s at -j 6), and in the same run, after the timing audits of both
   modes at SS (about an hour each), clocks 16 of 16, sdc 21 of 21, constrained 19 of 19 and exceptions 3 of 3
   (11,352 s). These four had not reported on a top layout before.
+- The setup path of +3.4 ps (``timing/func/SS/setup.rpt`` of that run) starts at lane 3's second stack macro, at
+  the band's east end (440.4, 216.0 um), whose clock pin sees 563.9 ps through the east branch, tap 3 and three
+  pad buffers, and ends at lane 3's ray state register of ray 14 at (125.1, 80.2) um, clocked at 507.0 ps through
+  the west branch (both with the 5% derates). The launch thus comes 57 ps after the capture, where the SRAM taps
+  are meant to clock the macros early against the registers beside them, and the data runs about 450 um
+  (Manhattan): 240 ps from the macro's clock to its read data, then 556 ps through 15 cells, 8 of them buffers
+  for slew and wire length. The four other paths of the clock group in the report (+5.6 to +6.4 ps) start at the
+  same macro. Read from the report only; no change was tried.
 - ir 2 of 2: 1.68% on VDD (11.8 mV) and 1.50% on VSS (10.5 mV) against 2%, with each tile at its own run's 25.36
   mW (410.5 mW in all). The worst points moved from the tiles' pins (r22, 1.15% and 1.23%) into the band: VDD at
   (427.7, 232.5) um near its east end, VSS at (187.6, 191.7) um beside the trunk's tap for column 1. Not read
