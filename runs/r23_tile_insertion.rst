@@ -118,3 +118,16 @@ run r23t under ``build/signoff/rtu_tile``:
 Not applicable: antenna, frozen and rebuilt (``--only antenna,frozen,rebuilt``). Not run on the layout: lock,
 coverage and mutants, which judge the RTL alone; the CI run of commit f594d35 passes them. Not run at all: record,
 which needs a whole run.
+
+Whole sign-off run of r23
+-------------------------
+
+The whole run was made afterwards on the same layout, from commit d283a64 (documents only changed since f594d35),
+with ``signoff run signoff/rtu_top.toml -j 12 --record`` and the tile's whole run r23t beside it
+(``runs/signoff/rtu_top_r23_whole.txt``, output in full). It ends in SIGNOFF OPEN: 27 groups passed, size and goals
+stand open on their pending rows with the same figures (86,127 cells; 3.365 ray-node tests a cycle), and frozen,
+antenna, rebuilt and faults have nothing to judge. Every figure repeats the runs above: setup +3.4 ps, hold +5.4 ps,
+410.5 mW, 23,804 um2 of cells, and lock, coverage and mutants pass on the layout's RTL too. record wrote the top's
+33 figures to ``runs/signoff.csv`` for the first time and so compared nothing (N/A); the next whole run compares
+with them. The run took 17,810 s at -j 12: the timing audits of the two modes at SS ran one after the other on one
+core from 2.4 h into the run, and a CI run of the project went beside it for 45 minutes.
