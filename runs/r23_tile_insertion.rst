@@ -130,4 +130,4 @@ antenna, rebuilt and faults have nothing to judge. Every figure repeats the runs
 410.5 mW, 23,804 um2 of cells, and lock, coverage and mutants pass on the layout's RTL too. record wrote the top's
 33 figures to ``runs/signoff.csv`` for the first time and so compared nothing (N/A); the next whole run compares
 with them. The run took 17,810 s at -j 12: the timing audits of the two modes at SS ran one after the other on one
-core from 2.4 h into the run, and a CI run of the project went beside it for 45 minutes.
+core from about 2.3 h into the run (70 and 82 minutes), and a CI run of the project went beside it for 45 minutes.
