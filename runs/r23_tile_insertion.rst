@@ -116,8 +116,8 @@ run r23t under ``build/signoff/rtu_tile``:
   applicable (no fault listed).
 
 Not applicable: antenna, frozen and rebuilt (``--only antenna,frozen,rebuilt``). Not run on the layout: lock,
-coverage and mutants, which judge the RTL alone; the CI run of commit f594d35 passes them. Not run at all: record,
-which needs a whole run.
+coverage and mutants, which judge the RTL alone; the CI run of commit f594d35 passes them. Not run in these runs:
+record, which needs a whole run (made afterwards, below).
 
 Whole sign-off run of r23
 -------------------------
