@@ -169,14 +169,17 @@ testbench are named by their ``+test`` argument.
      - The L1 output registers are clocked from an early trunk tap, with
        at most 120 ps of insertion delay, and the tile's insertion delay
        is limited to 150 ps before hardening.
-     - the top's port timing in sign-off, insertion delays from the clock
-       tree report
+     - the L1 outputs timed from the ``clk`` pin and the insertion delays
+       at placement (runs r10, r25 and r26); open
 
 Status of the coverage
 ======================
 
-Every testbench run named above passes. R9 and R10 need flat timing across both levels, and S5 and S6 need the
-routed top, the top's IR check and its clock tree report, none of which has run yet. The placed tile's clock
-latency is 269 to 289 ps, above the 150 ps that S6 asks of the hardened tile, so that row is open until the
-tile's tree is rebuilt for it. For R11 the placement reports count 416,161 placed cells against 216,000 (run
-r01), which stands in the pending list; the floorplan check holds the tile's utilization in CI.
+Every testbench run named above passes. Flat timing across both levels passes at SS and FF in both modes on the
+routed layouts of run r23, with 37.6 ps (SS) and 29.1 ps (FF) of skew between the beat and stall registers and the
+tile flops that capture them (R9, R10). The top's IR check in the whole sign-off run on r23 counts each tile at its
+own full-load power and passes with 1.68% on VDD and 1.50% on VSS (S5). S6 is open. Counted from the ``clk`` pin
+the L1 outputs miss by about 575 ps at placement (run r23), the routed tile's insertion delay is 238.6 ps against
+150 ps, and three attempts on it missed (runs r10, r25 and r26, described in the run r24 record). For R11 the
+placed cell count, 512,725 against about 216,000 (runs r17 and r23), stands in the pending list, and the floorplan
+check holds the tile's utilization in CI.

@@ -1095,6 +1095,8 @@ address sum and ``l1_rsp_valid`` into ``l1_rsp_ready``), and because ``l1_req_va
 feed the top's own registers, hold repair put about a dozen buffers on those nets, which made the port paths
 slower than from the leaf. An early clock for these ports therefore needs two changes in the RTL first: a copy of
 each output register that drives only its port, and the request address computed a cycle ahead.
+Run r26 tried both as a trial that is not committed. The address sum then met, but the valid/ready inputs of
+the port registers themselves still failed, by up to 341 ps (section L1 output budget and insertion delay).
 
 Counted from the edge at the ``clk`` pin, as the section L1 output budget and insertion delay does, the L1
 outputs miss by about 530 ps with the registers on the leaf. The constraints count the port budgets from the mean
@@ -1356,12 +1358,27 @@ computed a stage earlier, so these paths are short). The ordinary tree's
 insertion delay is thus at most 270 ps. The trunk from the ``clk`` pin to
 the clock pin of the farthest tile takes about 120 ps, which leaves the
 tile's own insertion delay, from its clock pin to any flop or macro clock
-pin, a maximum of 150 ps at SS. The tile is hardened to that maximum.
+pin, a maximum of 150 ps at SS. The tile was to be hardened to that
+maximum.
 
 The other outputs fit on the ordinary tree. Dispatch, done and t_max have
 888.9 − 400 − 27 = 462 ps and the leaf port 888.9 − 356 − 27 = 506 ps,
 against 270 ps of insertion delay plus about 100 ps of clock-to-Q, short
 wire and port buffer.
+
+As built, this budget is not met, and review finding S6 stays open. The
+routed tile's insertion delay is 238.6 ps (run r23t), and its tree in SLVT
+with larger clusters came to about 207 ps at placement (run r25). The top's
+registers are clocked near 590 ps, so the L1 outputs on their leaf miss the
+budget counted from the ``clk`` pin by about 575 ps at placement (run r23).
+Run r26 clocked the L1 port registers early after the two RTL changes named
+above, as a trial. The address sum then met, but the port registers' own
+valid/ready inputs (``l1_req_ready`` and ``l1_rsp_valid``), which the
+specification's limits count from the mean clock arrival, failed by up to
+341 ps, and the outputs' minimum of 0 ps, also counted from the mean, made
+hold repair pad them until they came later than before. The constraints
+and sign-off count every port budget from the mean clock arrival, and
+there the L1 ports meet.
 
 IR drop
 -------
@@ -1492,9 +1509,51 @@ takes what the two tile rows and the ring leave (382.32 − 16 − 2 × 112.86 =
 The band's height therefore depends on the tile's shape as much as on its
 area. Tiles of 107.1 x 118.8 um left a band of 111 um, which held the top's
 own logic at 81% of its core, and that top did not route (run r15). Square
-tiles give the band 30 um more and the top's core 73% (run r16). The outline
-is not frozen yet. It will be fixed at RTL freeze, and the top's size may
-still change before then.
+tiles give the band 30 um more and the top's core 73% (run r16).
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as run r23 was built from it (commit f594d35, unchanged
+since). From now on an RTL change needs a reason from a report, a review or
+a failing test, and its commit message and run record give that reason.
+Three targets were still missed at the freeze, each after three different
+attempts, and they stay in the pending list with their best figures (run
+r24 record):
+
+- the top's size, 86,127 cells against 48,000 (the two passes of size
+  reduction in run r01, and clock gates in place of load multiplexers in
+  r24), because its registers hold state that the architecture fixes and
+  the 28 macros are all in use
+- the workload throughput, 3.365 against 3.6 (runs r04, r05 and r11),
+  because leaf bursts stall the unit and only queue heads can lead a packet
+- review finding S6, the L1 outputs counted from the ``clk`` pin (runs
+  r10, r25 and r26), because the specification's limits count the L1 ports
+  from the mean clock arrival at both ends, which an early register at a
+  valid/ready port cannot meet, and the top's registers are clocked near
+  590 ps against the 270 ps that the budget assumed
+
+The freeze also fixes the outline that the tiles' 58% utilization gives.
+Positions are the lower left corners of the placed tiles in run r23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Frozen figure
+   * - die
+     - 496.80 x 382.32 um (1.30:1)
+   * - tile
+     - 112.70 x 112.86 um, core utilization 58.7% (run r16)
+   * - north row, tiles 0 to 3 (orientation N)
+     - y = 261.36 um; x = 8.21, 130.90, 253.58 and 376.27 um
+   * - south row, tiles 4 to 7 (orientation FS)
+     - y = 7.83 um; x as the north row
+   * - channels between tiles in a row
+     - 9.99 um
+   * - band between the rows
+     - 140.67 um high, from y = 120.69 to 261.36 um
 
 
 Workload and throughput
