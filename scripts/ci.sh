@@ -24,9 +24,22 @@ step() {
   fi
 }
 
-# Sign-off's function checks at both levels
-step tile-function signoff run signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci_tile
+# Sign-off's function checks at both levels. The tile's run goes in the background on threads of its own, because
+# the top's mutants take the longest of all steps; its output follows once the top's run has ended.
+side_threads=${SIDE_THREADS:-4}
+mkdir -p build
+signoff run signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants -j "$side_threads" --out $out/ci_tile \
+  > build/ci_tile_function.log 2>&1 &
+tile_function=$!
 step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci_top
+
+background() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return $status
+}
+step tile-function background $tile_function build/ci_tile_function.log
 
 # The tile's flow through global placement, its constraint and supply checks, and equivalence with the RTL
 step tile-placement make gpl-tile THREADS="$threads"
