@@ -14,7 +14,7 @@ the build, and nothing from them is committed but this record.
 r24: synthesis with inferred clock gates (size)
 -----------------------------------------------
 
-Most of the top's cells store state: 23,167 registers, 13,862 output inverters (ASAP7's flip-flop has only an
+Much of the top's logic is storage: 23,167 registers, 13,862 output inverters (ASAP7's flip-flop has only an
 inverted output), and the multiplexers that load and read them. The attempt let synthesis turn register enables
 into clock gates (ICGx1, at least four bits to a gate), which removes the load multiplexer in front of each gated
 bit. Everything else was as in r23's synthesis.
@@ -41,9 +41,10 @@ r25: the tile's clock tree in SLVT with larger clusters (S6, tile part)
 -----------------------------------------------------------------------
 
 S6 gives the tile at most 150 ps of insertion delay at SS. The routed tile of r23 has 238.6 ps (mean clock arrival
-at its registers with extracted parasitics). The tile was taken through placement five times with other cells and
-settings for its clock tree. The figures are mean, earliest and latest clock arrival at the tile's 5,438 registers
-at SS, with parasitics estimated from the placement, and the worst setup slack at that point.
+at its registers with extracted parasitics). The tile was taken through placement eight times, once as in r23 and
+otherwise with other cells and settings for its clock tree. The figures are mean, earliest and latest clock arrival
+at the tile's 5,438 registers at SS, with parasitics estimated from the placement, and the worst setup slack at
+that point.
 
 ============================================================ ======= ======= ======= ==========
 Clock tree                                                   Mean    Min     Max     Setup
@@ -51,17 +52,17 @@ Clock tree                                                   Mean    Min     Max
 LVT BUFx4, x8, x12, root BUFx12 (as r23)                     263.2   229.0   278.4   +28.0
 SLVT BUFx4, x8, x12, root BUFx12                             231.5   197.2   246.7   +27.2
 SLVT BUFx8 to x24, root BUFx24, 64 sinks a cluster           207.5   184.2   219.0   +13.2
-the same, clusters at most 80 um across                      215.6   177.4   226.0
+the same, clusters at most 80 um across                      215.6   177.4   226.0   +12.0
 the same as the third, slew aimed at 60 ps                   209.9   174.7   220.8   +14.1
 ============================================================ ======= ======= ======= ==========
 
-A longer distance between tree buffers changed nothing, and a slew of 80 ps with it gave 225.8 ps. In the best
-variant the clock reaches the output of a stage's clock gate after 106 ps (two buffers and the gate), and the tree
-builder then puts four levels of buffers under each gate at about 29 ps each. In r23 the routed tile read 25 ps
-below its placement, so the best variant would come to about 183 ps routed. That is an estimate, since none of
-these variants was routed, and it is still 33 ps above the 150 ps that S6 asks. The variant is not kept: it halves
-the tile's setup margin, and a tile that is faster on its own gains nothing at the top while the L1 output
-registers there cannot be clocked early (r26).
+A longer distance between tree buffers (100 um) changed nothing. With 150 um, clusters up to 120 um across gave
+212.1 ps, and a slew aimed at 80 ps 225.8 ps. In the best variant the clock reaches the output of a stage's clock
+gate after 106 ps (two buffers and the gate), and the tree builder then puts four levels of buffers under each gate
+at about 29 ps each. In r23 the routed tile read 25 ps below its placement, so the best variant would come to about
+183 ps routed. That is an estimate, since none of these variants was routed, and it is still 33 ps above the 150 ps
+that S6 asks. The variant is not kept: it halves the tile's setup margin, and a tile that is faster on its own
+gains nothing at the top while the L1 output registers there cannot be clocked early (r26).
 
 r26: L1 port registers on an early chain, with twins and the request address a cycle ahead (S6, top part)
 ---------------------------------------------------------------------------------------------------------
