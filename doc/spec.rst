@@ -1327,8 +1327,8 @@ The L1 samples the unit's outputs 578 ps before the next edge, and 27 ps go
 to uncertainty, so 888.9 − 578 − 27 = 284 ps from the edge at the ``clk``
 pin must hold the insertion delay to the output registers, their
 clock-to-Q, the wire to the north pins and the port buffer (review finding
-S6). The planning figures at SS are given below. They are not confirmed
-yet, because the top's placement (run r03) has no trunk.
+S6). The planning figures at SS are given below, and the last paragraph
+of this section gives what the layouts reached.
 
 .. list-table::
    :header-rows: 1

@@ -25,13 +25,18 @@ step() {
 }
 
 # Sign-off's function checks at both levels. The tile's run goes in the background on threads of its own, because
-# the top's mutants take the longest of all steps; its output follows once the top's run has ended.
+# the top's mutants take the longest of all steps; its output follows once the top's run has ended. Unless THREADS
+# is given, the top's run takes the cores that the tile's leaves: simulations give the same results at any count,
+# while the layout steps below keep THREADS, since a placement repeats exactly only at a fixed count.
 side_threads=${SIDE_THREADS:-4}
+cores=$(nproc)
+function_threads=${THREADS:-$(( cores > side_threads + 2 ? cores - side_threads : 2 ))}
 mkdir -p build
 signoff run signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants -j "$side_threads" --out $out/ci_tile \
   > build/ci_tile_function.log 2>&1 &
 tile_function=$!
-step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out $out/ci_top
+step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j "$function_threads" \
+  --out $out/ci_top
 
 background() {
   local status=0
