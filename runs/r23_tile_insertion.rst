@@ -106,8 +106,11 @@ run r23t under ``build/signoff/rtu_tile``:
   same macro. Read from the report only; no change was tried.
 - ir 2 of 2: 1.68% on VDD (11.8 mV) and 1.50% on VSS (10.5 mV) against 2%, with each tile at its own run's 25.36
   mW (410.5 mW in all). The worst points moved from the tiles' pins (r22, 1.15% and 1.23%) into the band: VDD at
-  (427.7, 232.5) um near its east end, VSS at (187.6, 191.7) um beside the trunk's tap for column 1. Not read
-  further; the limit is met.
+  (427.7, 232.5) um near its east end, VSS at (187.6, 191.7) um beside the trunk's tap for column 1. Both are the
+  first cells of rows that start beside a macro: the VDD point in the 12 um of rows between lane 3's two stack
+  macros (a clock leaf buffer and a ready queue register there), the VSS point at the east edge of node cache
+  macro 0. Read afterwards from the check's voltage files; no change was tried, since the limit is met, and r22's
+  files are no longer at hand to compare.
 - power 4 of 4, drc 3 of 3 (390 of 1,950 windows), lvs 7 of 7, grid 7 of 7, routing 6 of 6, macros 15 of 15,
   placement 4 of 4, structure 7 of 7, levels 1 of 1 (5,815 s at -j 9).
 - design 14 of 14, equiv 6 of 6, rtl 6 of 6, crossings 8 of 8, gatesim 24 of 24; size open on its pending row
