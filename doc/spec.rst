@@ -1745,6 +1745,10 @@ a964376.
      - at most 15% of full load
      -
      - tile 2.1%, top not measured
+   * - tile insertion delay
+     - at most 150 ps at SS
+     -
+     - 238.6 ps (r23t), missed
    * - clock-path slew
      - none set
      - not checked, see below
@@ -1775,6 +1779,17 @@ synthesis settings alone move a count by more than that. The placed
 count is 8 × 36,838 + 115,916 = 410,620, 90% over the estimate, and the
 routed count 8 × 41,934 + 122,034 = 457,506, so this check fails. The miss stands in the pending list as ``placed_cells``
 (see Cell count and outline).
+
+Tile insertion delay
+~~~~~~~~~~~~~~~~~~~~
+
+The check reads the mean clock arrival at the tile's registers that the
+routed tile's hand-off views write (``rtu_tile_insertion_SS.txt``, from
+the final stage's extracted parasitics) and holds it to the 150 ps that
+the section L1 output budget and insertion delay gives the tile. A file
+that is missing or holds anything but one figure fails. The routed tile of
+run r23t has 238.6 ps, so this check fails, and the miss stands in the
+pending list as ``l1_insertion_delay``.
 
 Tile utilization
 ~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the layouts to the size, channel and threshold-voltage targets that sign-off does not measure."""
+"""Holds the layouts to the size, channel, threshold-voltage and tile insertion targets that sign-off does not measure."""
 import argparse
 import os
 import re
@@ -11,6 +11,8 @@ MAX_CHANNEL_UM = 12.0
 MAX_SLVT_PCT = 28.0
 PLACED_CELLS_TARGET = 216000
 PLACED_CELLS_TOLERANCE_PCT = 10.0
+# The tile's share of the L1 output budget (review finding S6)
+MAX_TILE_INSERTION_PS = 150.0
 
 # Cells that count: standard cells with logic, without fill, decap, taps and end caps
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL", "ENDCAP")
@@ -151,6 +153,20 @@ def check_cells(arguments):
     return []
 
 
+def check_insertion(arguments):
+    """The tile's mean clock arrival at its registers, as its hand-off views give it, against S6's maximum."""
+    if not os.path.isfile(arguments.insertion):
+        raise SystemExit("FAULT: no insertion delay file %s" % arguments.insertion)
+    values = [line.strip() for line in open(arguments.insertion) if line.strip() and not line.startswith("#")]
+    if len(values) != 1 or not re.fullmatch(r"\d+(\.\d+)?", values[0]):
+        raise SystemExit("FAULT: %s does not hold one delay in ps" % arguments.insertion)
+    latency = float(values[0])
+    print("tile insertion delay %.1f ps, at most %.0f ps" % (latency, MAX_TILE_INSERTION_PS))
+    if latency > MAX_TILE_INSERTION_PS:
+        return ["tile insertion delay is %.1f ps, above %.0f ps" % (latency, MAX_TILE_INSERTION_PS)]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -162,9 +178,12 @@ def main():
         command = commands.add_parser(name, help=text)
         command.add_argument("tile_def")
         command.add_argument("top_def")
+    insertion = commands.add_parser("insertion", help="the tile's insertion delay for the L1 output budget")
+    insertion.add_argument("insertion", help="the tile's DESIGN_insertion_SS.txt from its hand-off views")
     arguments = parser.parse_args()
 
-    faults = {"channels": check_channels, "slvt": check_slvt, "cells": check_cells}[arguments.command](arguments)
+    faults = {"channels": check_channels, "slvt": check_slvt, "cells": check_cells,
+              "insertion": check_insertion}[arguments.command](arguments)
     for fault in faults:
         print("FAULT: " + fault)
     if faults:

@@ -13,11 +13,11 @@ TILE_FINAL_DEF = $(call signoff_def,rtu_tile)
 TOP_FINAL_DEF = $(call signoff_def,rtu_top)
 
 .PHONY: targets targets-reject target-channels target-slvt target-cells target-utilization target-step-bound \
-  target-stalled-power final-floorplan
+  target-stalled-power target-insertion final-floorplan
 
 targets:
 	@failed=""; \
-	for check in channels slvt cells utilization step-bound stalled-power; do \
+	for check in channels slvt cells insertion utilization step-bound stalled-power; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory target-$$check || failed="$$failed $$check"; \
 	done; \
@@ -35,6 +35,10 @@ target-slvt:
 # Placed cells of the macro against the estimate
 target-cells:
 	python3 scripts/check_targets.py cells $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
+
+# The routed tile's insertion delay against its share of the L1 output budget
+target-insertion:
+	python3 scripts/check_targets.py insertion $(BUILD)/rtu_tile/handoff/rtu_tile_insertion_SS.txt
 
 # Tile utilization and the other floorplan targets, at placement and on the final layout
 target-utilization:
@@ -94,6 +98,8 @@ targets-reject:
 	  SLVT share of rtu_tile is 30.00%)
 	$(call rejects,python3 scripts/check_targets.py cells $(CASES)/tile_slvt_heavy.def $(CASES)/top_few_cells.def,\
 	  1700 placed cells)
+	$(call rejects,python3 scripts/check_targets.py insertion $(CASES)/tile_insertion_slow.txt,\
+	  tile insertion delay is 238.6 ps)
 	$(call rejects,python3 scripts/check_step_bound.py $(CASES)/step_bound_slow.log,took 19 cycles)
 	$(call rejects,python3 scripts/check_stalled_power.py --tile $(CASES)/power_stall_high_steady.json \
 	  $(CASES)/power_stall_high_stall.json --top $(CASES)/power_stall_high_steady.json $(CASES)/power_stall_high_stall.json,\

@@ -53,6 +53,10 @@ def main():
     (HERE / "tile_slvt_heavy.def").write_text(def_file("rtu_tile", (40.0, 40.0), cells(100, 30, (2.0, 2.0))))
     (HERE / "top_few_cells.def").write_text(def_file("rtu_top", (40.0, 40.0), cells(900, 0, (2.0, 2.0))))
 
+    # A tile whose registers see the clock 238.6 ps after its pin, as the routed tile of r23 does
+    (HERE / "tile_insertion_slow.txt").write_text(
+        "# %s: mean clock arrival at the registers of clk in ps at SS\n238.6\n" % STAMP)
+
     # A workload run whose slowest packet took 19 cycles from its node read to its frames written
     figures = [("steady_start_ns", 1409), ("steady_end_ns", 12534), ("step_packets", 6078),
                ("step_stalled_packets", 2632), ("step_unmatched_frames", 0), ("step_open_packets", 0),
