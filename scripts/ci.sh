@@ -35,13 +35,16 @@ mkdir -p build
 signoff run signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants -j "$side_threads" --out $out/ci_tile \
   > build/ci_tile_function.log 2>&1 &
 tile_function=$!
+tile_start=$SECONDS
 step top-function signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants -j "$function_threads" \
   --out $out/ci_top
 
+# The step's own time counts only the wait, so the run's whole time is printed with its output
 background() {
   local status=0
   wait "$1" || status=$?
   cat "$2"
+  echo "ran for $((SECONDS - tile_start)) s beside top-function"
   return $status
 }
 step tile-function background $tile_function build/ci_tile_function.log
