@@ -238,8 +238,20 @@ module rtu_dispatch_buffer
 
   assign occupied = input_valid || |valid;
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // The registered choice is the lowest free place
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
     lowest_free == (~valid & ~(~valid - PLACES'(1))));
 
 endmodule

@@ -219,6 +219,18 @@ module rtu_issue
   assign ret_valid = return_valid[TILE_LATENCY];
   assign ret_leaf_mask = return_mask[TILE_LATENCY];
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   // Step bound, packet side
   // A node read in step s must give beat 0 in step s+BEAT_LEAD and the return context in
@@ -241,7 +253,7 @@ module rtu_issue
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !stall) begin
+    if (rst_n && reset_acted && !stall) begin
       if (beat_valid != '0 && !beat_second) begin
         assert (read_history[BEAT_LEAD-1]) else $error("beat 0 not BEAT_LEAD steps after its node read");
       end

@@ -156,9 +156,21 @@ module rtu_l1_fill
     end
   end
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_acted) begin
       if (word_arrives) begin
         assert (!order_empty) else $error("L1 response with no request outstanding");
       end

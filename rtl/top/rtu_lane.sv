@@ -446,14 +446,32 @@ module rtu_lane
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_BITS'(QUEUE_PLACES));
-  assert property (@(posedge clk) disable iff (!rst_n) 7'(credits) == traversing_rays);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_check_valid |-> state[lookup_entry] == TRAVERSING);
-  assert property (@(posedge clk) disable iff (!rst_n) resume_take |-> used_depth == depth[resume_entry]);
-  assert property (@(posedge clk) disable iff (!rst_n) leaf_claims <= CLAIM_BITS'(LEAF_PLACES));
-  assert property (@(posedge clk) disable iff (!rst_n) complete_valid |-> state[complete_entry] == WAIT_WRITE);
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> state[result_entry] == TRAVERSING);
-  assert property (@(posedge clk) disable iff (!rst_n) (done_valid || done_chosen) |-> state[done_entry][2] && state[done_entry] != WAIT_RESUME);
-  assert property (@(posedge clk) disable iff (!rst_n) resume_candidate |-> state[resume_entry] == WAIT_RESUME);
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) credits <= CREDIT_BITS'(QUEUE_PLACES));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) 7'(credits) == traversing_rays);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    frame_check_valid |-> state[lookup_entry] == TRAVERSING);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    resume_take |-> used_depth == depth[resume_entry]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) leaf_claims <= CLAIM_BITS'(LEAF_PLACES));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    complete_valid |-> state[complete_entry] == WAIT_WRITE);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    result_valid |-> state[result_entry] == TRAVERSING);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    (done_valid || done_chosen) |-> state[done_entry][2] && state[done_entry] != WAIT_RESUME);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    resume_candidate |-> state[resume_entry] == WAIT_RESUME);
 
 endmodule

@@ -75,12 +75,24 @@ module rtu_lane_fifo #(
 
   assign head_data = places[read_pointer];
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Never written when full, never read when empty
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) !(pop && count == '0));
 
   if (WRITE_WHEN_READY) begin : g_push_check
-    assert property (@(posedge clk) disable iff (!rst_n) push |-> ready);
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) push |-> ready);
   end
 
 endmodule

@@ -98,7 +98,19 @@ module rtu_lane_output
 
   assign out_data = place_data[read_pointer];
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // The shown place holds while it waits
-  assert property (@(posedge clk) disable iff (!rst_n) out_valid == place_valid[read_pointer]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) out_valid == place_valid[read_pointer]);
 
 endmodule

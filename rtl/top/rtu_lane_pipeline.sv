@@ -271,21 +271,34 @@ module rtu_lane_pipeline
   assign r1_maybe_leaf = r1_valid && (r1_read || (r1_take && r1_leaf));
   assign maybe_leaves = 2'(p1_maybe_leaf) + 2'(r1_maybe_leaf);
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // One ray is never in two stages at once
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
     p1_valid |-> !(r1_valid && r1_entry == p1_entry));
 
   // The capture, its leaf mask and the frame's base hold through the second stage
-  assert property (@(posedge clk) disable iff (!rst_n) r0_valid |-> !capture_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) r0_valid |-> !capture_valid);
 
   // A captured frame writes the stack two cycles after its capture edge
-  assert property (@(posedge clk) disable iff (!rst_n) r0_valid |=> r1_valid && !r1_root);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) r0_valid |=> r1_valid && !r1_root);
 
   // A push never goes past the last frame
-  assert property (@(posedge clk) disable iff (!rst_n) (op_frame && frame_push) |-> p1_depth < 3'(STACK_FRAMES));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    (op_frame && frame_push) |-> p1_depth < 3'(STACK_FRAMES));
 
   // A read never meets a write of its own row, so the macro needs no bypass
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
     !(read_enable && write_enable && top_frame[0] == r1_write_frame[0] && read_row == {r1_entry, r1_write_frame[1]}));
 
 endmodule

@@ -257,10 +257,23 @@ module rtu_lane_unit
     end
   end
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Every captured frame comes with its packet's leaf mask
-  assert property (@(posedge clk) disable iff (!rst_n) (|frame_valid && !stall) |-> ret_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) (|frame_valid && !stall) |-> ret_valid);
 
   // The leaf mask holds for the cycle after its capture, while the lanes still read it
-  assert property (@(posedge clk) disable iff (!rst_n) (ret_valid && !stall) |=> !(ret_valid && !stall));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
+    (ret_valid && !stall) |=> !(ret_valid && !stall));
 
 endmodule

@@ -93,7 +93,19 @@ module rtu_lane_write
     rw_data <= start_update ? {32'd0, update_value} : row_word;
   end
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Rows are sent whole, from one dispatch
-  assert property (@(posedge clk) disable iff (!rst_n) in_row |-> row_valid && row_entry == rw_entry);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) in_row |-> row_valid && row_entry == rw_entry);
 
 endmodule

@@ -178,9 +178,21 @@ module rtu_miss_table
     end
   end
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_acted) begin
       if (check_valid) begin
         assert (state[check_index] == RESERVED || state[check_index] == REPLAY)
           else $error("read outcome for an entry that has no packet in flight");

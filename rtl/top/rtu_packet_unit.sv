@@ -79,8 +79,20 @@ module rtu_packet_unit
 
   assign ev_stall = packet_stall;
 
+  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
+  // only the checks, so synthesis removes it.
+  bit reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_acted <= 1'b0;
+    end else if (!rst_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // The copies never differ
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_acted)
     stall == packet_stall && tile_stall == {(LANES / 2){packet_stall}});
 
   // Gatherer
@@ -289,7 +301,7 @@ module rtu_packet_unit
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_acted) begin
       for (int i = 0; i < LANES; i++) begin
         if (q_push_valid[i]) begin
           assert (!queue_full[i]) else $error("push into a full ready queue");
