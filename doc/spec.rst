@@ -1652,7 +1652,9 @@ against the model.
        checked against the exact arithmetic
    * - reset_traffic
      - each reset alone and both together in mid-traffic, at the minimum
-       length, and a transfer in the first cycle after each reset
+       length, and a transfer in the first cycle after each reset, then the
+       shift mode entered at a functional edge in mid-traffic, both resets
+       after it and checked traffic
    * - registers
      - the AHB-Lite slave's reset values and fields, its error response, a
        moved BVH base, invalidates during traffic, enable cleared with rays

@@ -75,8 +75,8 @@ module rtu_tb;
   logic         hreadyout;
   logic         hresp;
   logic [31:0]  hrdata;
-  logic         scan_en;
-  logic [15:0]  scan_in;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
   rtu_top dut (
@@ -150,8 +150,6 @@ module rtu_tb;
   logic other_slave_ready;
 
   assign hready = hreadyout | other_slave_ready;
-  assign scan_en = 1'b0;
-  assign scan_in = '0;
 
   // Run settings
   string test_name;
@@ -160,6 +158,9 @@ module rtu_tb;
   longint cycle;
   bit checking;
   bit trace;
+
+  // After a shift and until the compute reset, the unit's inputs are held idle and its outputs ignored
+  bit unit_ignored;
 
   // Intersection unit settings
   int leaf_ready_per_16;
@@ -445,6 +446,9 @@ module rtu_tb;
       tmax_valid <= 1'b0;
       leaf_ready <= 1'b0;
       last_progress = cycle;
+    end else if (unit_ignored) begin
+      tmax_valid <= 1'b0;
+      leaf_ready <= 1'b0;
     end else begin
 
       // Transfers of this edge: update, leaf, done, dispatch
@@ -526,10 +530,12 @@ module rtu_tb;
     end
 
     // Done acceptance
-    done_ready <= !done_hold_low && ($urandom_range(15, 0) < done_ready_per_16);
+    done_ready <= !done_hold_low && !unit_ignored && ($urandom_range(15, 0) < done_ready_per_16);
 
     // Dispatch offers, held until taken
-    if (!disp_valid || disp_ready) begin
+    if (unit_ignored) begin
+      disp_valid <= 1'b0;
+    end else if (!disp_valid || disp_ready) begin
       if (disp_queue.size() != 0 && $urandom_range(15, 0) >= disp_gap_per_16) begin
         disp_valid <= 1'b1;
         disp_data <= disp_queue.pop_front();
@@ -744,16 +750,26 @@ module rtu_tb;
     end
   endtask
 
-  // Keeps a share of the slots busy with independent rays; a quarter go to leaf-heavy trees
+  function automatic int reserved_slots();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      count += int'(reserved[slot]);
+    end
+    return count;
+  endfunction
+
+  // Keeps a share of the slots busy with independent rays, at most rays_limit of them reserved; a quarter go to
+  // leaf-heavy trees
   bit singles_running;
 
-  task automatic run_singles(int slot_count, int leafy_per_4 = 1);
+  task automatic run_singles(int slot_count, int leafy_per_4 = 1, int rays_limit = SLOTS);
     logic [255:0] ray;
     int slot;
     while (singles_running) begin
       for (int count = 0; count < 8; count++) begin
         slot = $urandom_range(slot_count - 1, 0);
-        if (!reserved[slot]) begin
+        if (!reserved[slot] && reserved_slots() < rays_limit) begin
           if ($urandom_range(3, 0) < leafy_per_4) begin
             ray = box_ray($urandom(), 23'h600 + 23'($urandom_range(15, 0)), 9'(slot));
           end else begin
@@ -1641,6 +1657,9 @@ module rtu_tb;
     end
     reg_write(REG_CTRL, 32'h1);
     check_counters("resets at each point of a crossing");
+
+    // The shift mode in mid-traffic, then both resets
+    shift_in_traffic();
   endtask
 
   task automatic test_registers();
@@ -1760,6 +1779,105 @@ module rtu_tb;
     expect_reg(REG_BVH_BASE, 32'hffffffff, 32'h00abcd80, "BVH_BASE written in the first cycle after the fabric reset");
   endtask
 
+  // Shift mode entered at a functional edge in mid-traffic, then both resets and checked traffic
+  task automatic shift_in_traffic();
+    real clk_functional_ns;
+    real hclk_functional_ns;
+    int shift_cycles;
+    int rays_inside;
+    int waited;
+    bit in_flight;
+    load_workload();
+    load_leafy_trees();
+    shift_cycles = $urandom_range(400, 50);
+    clk_functional_ns = clk_period_ns;
+    hclk_functional_ns = hclk_period_ns;
+    start();
+    end_per_256 = 16;
+
+    // Traffic until rays, leaves, updates and fills are all in flight
+    singles_running = 1'b1;
+    fork
+      run_singles(SLOTS, 1, 100);
+    join_none
+    clocks(500);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      in_flight = leaf_valid && update_queue.size() != 0 && u_l1.pending_index.size() != 0;
+      waited++;
+    end while (!in_flight && waited < 1000);
+    if (!in_flight) begin
+      fail("no cycle with a leaf offered, an update waiting and a fill outstanding");
+    end
+    rays_inside = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      rays_inside += int'(busy[slot]);
+    end
+
+    // Shift mode from this edge on; the SM, the intersection unit and the L1 stay idle
+    @(posedge clk);
+    singles_running = 1'b0;
+    checking = 1'b0;
+    unit_ignored = 1'b1;
+    u_l1.unit_ignored = 1'b1;
+    scan_en = 1'b1;
+    clk_period_ns = 10.0;
+    hclk_period_ns = 10.0;
+    $display("shift mode from %0.3f ns, %0d cycles, with %0d rays inside, %0d updates waiting, %0d fills outstanding",
+             $realtime, shift_cycles, rays_inside, update_queue.size(), u_l1.pending_index.size());
+    repeat (shift_cycles) begin
+      @(negedge clk);
+      scan_in = 16'($urandom);
+      @(posedge clk);
+    end
+    $display("functional mode from %0.3f ns", $realtime);
+
+    // Functional mode, with the queued dispatches lost
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_period_ns = clk_functional_ns;
+    hclk_period_ns = hclk_functional_ns;
+    disp_queue.delete();
+    disp_queue_drop.delete();
+    clocks(2);
+
+    // Both resets at their minimum lengths
+    fork
+      begin
+        #(clk_period_ns * 0.4);
+        rst_n = 1'b0;
+        unit_ignored = 1'b0;
+        u_l1.unit_ignored = 1'b0;
+        checking = 1'b1;
+        #(16.0 * clk_period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        hresetn = 1'b0;
+        #(8.0 * hclk_period_ns);
+        hresetn = 1'b1;
+      end
+    join
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!busy[slot]) begin
+        reserved[slot] = 1'b0;
+      end
+    end
+
+    // Checked traffic to the end
+    expect_reg(REG_CTRL, 32'h1, 32'h0, "CTRL after the fabric reset");
+    reg_write(REG_CTRL, 32'h1);
+    singles_running = 1'b1;
+    fork
+      run_singles(SLOTS, 1, 100);
+    join_none
+    clocks(1500);
+    singles_running = 1'b0;
+    drain();
+    check_counters("after the shift");
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1769,6 +1887,7 @@ module rtu_tb;
     cycle = 0;
     checking = 1'b0;
     trace = 1'b0;
+    unit_ignored = 1'b0;
     leaf_ready_per_16 = 16;
     leaf_hold_low = 1'b0;
     leaf_hold_high = 1'b0;

@@ -22,6 +22,7 @@ module rtu_tb_l1 (
   int req_ready_per_16;
   int rsp_gap_per_16;
   bit hold_responses;
+  bit unit_ignored;
 
   // Counts and errors for the test
   int unsigned requests;
@@ -42,6 +43,7 @@ module rtu_tb_l1 (
     req_ready_per_16 = 12;
     rsp_gap_per_16 = 3;
     hold_responses = 1'b0;
+    unit_ignored = 1'b0;
     requests = 0;
     words = 0;
     errors = 0;
@@ -68,6 +70,9 @@ module rtu_tb_l1 (
       pending_index.delete();
       pending_due.delete();
       word_number <= 0;
+      req_ready <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else if (unit_ignored) begin
       req_ready <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
