@@ -166,11 +166,12 @@ testbench are named by their ``+test`` argument.
      - high
      - The L1 output budget leaves 284 ps from the ``clk`` pin, which must
        also hold the clock insertion delay that the plan did not count.
-     - The L1 output registers are clocked from an early trunk tap, with
-       at most 120 ps of insertion delay, and the tile's insertion delay
-       is limited to 150 ps before hardening.
-     - the L1 outputs timed from the ``clk`` pin and the insertion delays
-       at placement (runs r10, r25 and r26); open
+     - Every port budget counts from the mean clock arrival at the
+       registers, and the SM's tree leads the unit's clock by that
+       arrival, planned at 270 ps with the tile's insertion delay limited
+       to 150 ps.
+     - the port budgets in sign-off's timing, and the insertion delays
+       (runs r10, r25 and r26); open
 
 Status of the coverage
 ======================
@@ -178,8 +179,9 @@ Status of the coverage
 Every testbench run named above passes. Flat timing across both levels passes at SS and FF in both modes on the
 routed layouts of run r23, with 37.6 ps (SS) and 29.1 ps (FF) of skew between the beat and stall registers and the
 tile flops that capture them (R9, R10). The top's IR check in the whole sign-off run on r23 counts each tile at its
-own full-load power and passes with 1.68% on VDD and 1.50% on VSS (S5). S6 is open. Counted from the ``clk`` pin
-the L1 outputs miss by about 575 ps at placement (run r23), the routed tile's insertion delay is 238.6 ps against
-150 ps, and three attempts on it missed (runs r10, r25 and r26, described in the run r24 record). For R11 the
+own full-load power and passes with 1.68% on VDD and 1.50% on VSS (S5). S6 is open. Every port meets its budget
+counted from the mean clock arrival, but the SM must lead the unit's clock by 540.1 ps at SS against the 270 ps
+planned, since the routed tile's insertion delay is 238.6 ps against 150 ps, and three attempts on it missed (runs
+r10, r25 and r26, described in the run r24 record). For R11 the
 placed cell count, 512,725 against about 216,000 (runs r17 and r23), stands in the pending list, and the floorplan
 check holds the tile's utilization in CI.

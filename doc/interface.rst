@@ -225,7 +225,10 @@ The input delay is the latest arrival of an input after the clock edge. The
 output delay is the time the receiver needs before the next edge, so an
 output is valid at most one period less the output delay after the edge.
 The minimum delay is 0 on every port, so an input may change right at the
-edge.
+edge. Every budget counts from the mean clock arrival at the unit's
+registers, which is 540.1 ps after the ``clk`` pin at SS and 325.8 ps at FF
+(the hand-off's insertion delay file gives the SS figure). The SM's clock
+tree must deliver ``clk`` that much earlier than to the SM's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +403,9 @@ Ray done
 A ray with status 1 returned no leaf after the node that overflowed, and
 the SM traces it by other means. The done port takes reports from the lanes
 by the same round-robin rule as the leaf port (see Leaf out), and it can
-send one report in every cycle. The slot is idle, and can take a new
-dispatch, once its done transfer has taken place.
+send one report in every cycle. A slot becomes idle, and can take a new
+dispatch, when its done report enters the done port's output buffer, which
+is before its done transfer.
 
 
 L1 node fill
@@ -577,13 +581,20 @@ by the registered address and reads 0 outside a read data phase.
      - done reports sent
 
 The ID value shown is for CHILD_TESTERS = 4. Offset 0x1C is unmapped.
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 The counters (0x14 to 0x38) are 32-bit, wrap, count in the ``clk`` domain
-and are cleared by ``rst_n``. The fabric side holds copies refreshed
-continuously through a handshake, so a read returns a value at most about
-28 ns (11 ``hclk`` cycles) old. Simulation measured ages of up to 23 ns.
-Two counters read one after the other may come from different copies. The
-copies read 0 while STATUS[4] is 1. A fill is outstanding from its L1
+and are cleared by ``rst_n``. CYCLES counts every ``clk`` edge from the
+first one after the synchronized compute reset has risen (the third edge
+after ``rst_n`` rises), at which it becomes 1. The fabric side holds copies
+refreshed continuously through a handshake. A read returns counts that were
+current at most 8 ``hclk`` plus 9 ``clk`` cycles (28.0 ns at the nominal
+clocks) before the ``hclk`` edge that ends the read's address phase. An
+event is counted at most three ``clk`` edges after it takes place, and a
+round of the handshake takes up to 6 ``hclk`` plus 6 ``clk`` cycles, with 3
+more ``hclk`` cycles for the data to arrive. STATUS[0] and STATUS[2] are
+copies as old as the counters. Two counters read one after the other may
+come from different copies. The copies read 0 while STATUS[4] is 1. A fill is outstanding from its L1
 request until the
 packet that missed has read the node, and STATUS[2] shows it.
 
@@ -610,7 +621,10 @@ Resets
 Both clocks must run during and after either reset. Each reset is asserted
 asynchronously and released through a two-flop synchronizer, so the
 synchronized reset rises at the second edge of its clock after the port
-rises (the tiles' copy one ``clk`` edge later).
+rises. The tiles take the compute reset from a synchronizer of their own,
+registered once more in the tile, so they enter and leave reset one ``clk``
+edge after the top's logic, or an edge more or less, since the two
+synchronizers sample ``rst_n`` apart.
 
 .. list-table::
    :header-rows: 1
@@ -752,3 +766,5 @@ value at ``scan_out[i]`` is inverted once for each flop of the chain.
 Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``hclk``
 domain. The chain lengths are those of the stitched netlist.
 In the functional mode ``scan_en`` must be 0 and ``scan_in`` is ignored.
+The shift mode may be entered at any time. It leaves the state arbitrary,
+so both resets must follow it before functional use.

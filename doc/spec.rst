@@ -409,6 +409,7 @@ Definition
    o'_a and H_a the next FP32 value above it (one ulp each way, as IEEE
    nextDown and nextUp, so stepping across a power of two toward zero uses
    the smaller ulp below it). Otherwise L_a = −2^-100 and H_a = +2^-100.
+   At ±FLT_MAX the outward neighbour is ±2^128.
 
 3. Scaling into the node frame. Lq_a = L_a · 2^(127−e_a),
    Hq_a = H_a · 2^(127−e_a) and I_a = inv_a · 2^(e_a−127). These are exact.
@@ -946,14 +947,12 @@ data, which may be as old as the reset, and takes the next fresh round.
 ``rst_n`` resets the compute domain and ``hresetn`` the fabric domain. Each
 is asserted asynchronously and released through ``rtu_reset_sync``, and
 every other flop resets synchronously from the synchronized reset, because
-ASAP7 has no scan flop with an asynchronous reset. The tiles get the
-compute reset through a synchronizer of their own, so they are in reset
-from the moment ``rst_n`` is asserted and leave it in the same cycle as the
-top's logic. (A registered copy, as at first, left the tiles out of reset
-for the first edge of a gate-level run from a random state, where a packet
-read of the random state tripped the tile's assertions.) What each reset does at
-the ports, and its minimum length, are given in the interface
-specification.
+ASAP7 has no scan flop with an asynchronous reset. The tiles take the
+compute reset from a synchronizer of their own, registered once more in the
+tile, so they enter and leave reset one ``clk`` edge after the top's logic,
+or an edge more or less, since the two synchronizers sample ``rst_n`` apart.
+What each reset does at the ports, and its minimum length, are given in the
+interface specification.
 
 There are two modes, func and shift. In shift the tester drives ``clk`` and
 ``hclk`` at 10 ns, ``scan_en`` is 1, and every flop but the reset
@@ -1087,22 +1086,11 @@ Two groups are clocked early on purpose. The SRAM pins are described above. The 
 those that the stall and the lane enables drive, see the clock up to 171 ps (SS) before the mean of the tile's
 capture flops, and the budget of the stall from the tile pin to a clock gate is shortened by that difference.
 
-The L1 output registers (``l1_req_valid``, ``l1_req_addr``, ``l1_rsp_ready``) stay on their column's leaf. The
-placement script can give them a chain of their own from the clock entry (``CLOCK_EARLY_BUFFER``), and that was
-tried. With three SLVT stages over the 350 um from the south pin to the north edge, they were clocked at 168 to
-202 ps, about 400 ps before the other registers. The paths into them then failed by up to 318 ps (the request
-address sum and ``l1_rsp_valid`` into ``l1_rsp_ready``), and because ``l1_req_valid`` and ``l1_rsp_ready`` also
-feed the top's own registers, hold repair put about a dozen buffers on those nets, which made the port paths
-slower than from the leaf. An early clock for these ports therefore needs two changes in the RTL first: a copy of
-each output register that drives only its port, and the request address computed a cycle ahead.
-Run r26 tried both as a trial that is not committed. The address sum then met, but the valid/ready inputs of
-the port registers themselves still failed, by up to 341 ps (section L1 output budget and insertion delay).
-
-Counted from the edge at the ``clk`` pin, as the section L1 output budget and insertion delay does, the L1
-outputs miss by about 530 ps with the registers on the leaf. The constraints count the port budgets from the mean
-clock arrival at the registers, and there these ports meet. The three stages of the trial chain and their wires
-took 120 to 175 ps over the 350 um from the south pin to the north edge, so the 120 ps of insertion delay that the
-L1 output budget leaves is out of reach from a clock pin on the south edge in any case.
+The L1 output registers (``l1_req_valid``, ``l1_req_addr``, ``l1_rsp_ready``) stay on their column's leaf, since
+their budgets count from the mean clock arrival (section L1 output budget and insertion delay). The placement
+script can give them a chain of their own from the clock entry (``CLOCK_EARLY_BUFFER``), which is not used.
+Clocked early, these registers fail the budgets of the valid/ready inputs that feed them, which count from the
+same mean, and hold repair pads the outputs (runs r10 and r26).
 
 Skew and timing across the levels
 ---------------------------------
@@ -1323,12 +1311,12 @@ registers at the band's north edge, which is why those registers sit there.
 L1 output budget and insertion delay
 ------------------------------------
 
-The L1 samples the unit's outputs 578 ps before the next edge, and 27 ps go
-to uncertainty, so 888.9 − 578 − 27 = 284 ps from the edge at the ``clk``
-pin must hold the insertion delay to the output registers, their
-clock-to-Q, the wire to the north pins and the port buffer (review finding
-S6). The planning figures at SS are given below, and the last paragraph
-of this section gives what the layouts reached.
+Every port budget counts from the mean clock arrival at the unit's
+registers, as the constraints and sign-off count it. The L1 samples the
+unit's outputs 578 ps before the next edge, and 27 ps go to uncertainty, so
+888.9 − 578 − 27 = 284 ps after the mean arrival must hold the output
+register's clock lateness against the mean, its clock-to-Q, the wire to the
+north pins and the port buffer. The planning figures at SS are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1346,39 +1334,25 @@ of this section gives what the layouts reached.
      - 14
    * - margin
      - 10
-   * - left for insertion delay to the L1 output registers
+   * - left for the output register's clock after the mean arrival
      - 120
 
-So the L1 output registers take their clock from the trunk at the band
-centre with an insertion delay of at most 120 ps. Every path into them,
-from registers on the ordinary tree, then loses the difference between the
-two insertion delays. We allow that difference 150 ps, which leaves more
-than 600 ps for the paths into these registers (the request address is
-computed a stage earlier, so these paths are short). The ordinary tree's
-insertion delay is thus at most 270 ps. The trunk from the ``clk`` pin to
+Dispatch, done and t_max have 888.9 − 400 − 27 = 462 ps and the leaf port
+888.9 − 356 − 27 = 506 ps for the same items. An input has the period less
+its input delay, and its minimum delay of 0 counts from the same mean, so
+hold repair pads only the paths into registers clocked after the mean.
+Every port meets on the layout of record (run r23). The closest is hold
+from ``l1_req_ready`` into the ``l1_req_valid`` register, +5.4 ps at FF.
+
+The SM's clock tree must therefore deliver ``clk`` to the unit earlier than
+to its own registers by the mean arrival, which is 540.1 ps at SS and 325.8
+ps at FF on run r23 (interface specification, Port timing). The plan held
+that lead to 270 ps (review finding S6). The trunk from the ``clk`` pin to
 the clock pin of the farthest tile takes about 120 ps, which leaves the
 tile's own insertion delay, from its clock pin to any flop or macro clock
-pin, a maximum of 150 ps at SS. The tile was to be hardened to that
-maximum.
-
-The other outputs fit on the ordinary tree. Dispatch, done and t_max have
-888.9 − 400 − 27 = 462 ps and the leaf port 888.9 − 356 − 27 = 506 ps,
-against 270 ps of insertion delay plus about 100 ps of clock-to-Q, short
-wire and port buffer.
-
-As built, this budget is not met, and review finding S6 stays open. The
-routed tile's insertion delay is 238.6 ps (run r23t), and its tree in SLVT
-with larger clusters came to about 207 ps at placement (run r25). The top's
-registers are clocked near 590 ps, so the L1 outputs on their leaf miss the
-budget counted from the ``clk`` pin by about 575 ps at placement (run r23).
-Run r26 clocked the L1 port registers early after the two RTL changes named
-above, as a trial. The address sum then met, but the port registers' own
-valid/ready inputs (``l1_req_ready`` and ``l1_rsp_valid``), which the
-specification's limits count from the mean clock arrival, failed by up to
-341 ps, and the outputs' minimum of 0 ps, also counted from the mean, made
-hold repair pad them until they came later than before. The constraints
-and sign-off count every port budget from the mean clock arrival, and
-there the L1 ports meet.
+pin, a maximum of 150 ps at SS. As built, the routed tile has 238.6 ps (run
+r23t) and the top's registers are clocked 518.4 to 612.3 ps after the pin,
+so S6 stays open.
 
 IR drop
 -------
@@ -1527,11 +1501,11 @@ r24 record):
   the 28 macros are all in use
 - the workload throughput, 3.365 against 3.6 (runs r04, r05 and r11),
   because leaf bursts stall the unit and only queue heads can lead a packet
-- review finding S6, the L1 outputs counted from the ``clk`` pin (runs
-  r10, r25 and r26), because the specification's limits count the L1 ports
-  from the mean clock arrival at both ends, which an early register at a
-  valid/ready port cannot meet, and the top's registers are clocked near
-  590 ps against the 270 ps that the budget assumed
+- review finding S6, the clock lead that the SM must give the unit, 540.1 ps
+  at SS against the 270 ps planned (runs r10, r25 and r26), because the
+  tile's insertion delay is 238.6 ps against 150 ps and the L1 port
+  registers cannot be clocked early while the budgets of their valid/ready
+  inputs count from the mean clock arrival
 
 The freeze also fixes the outline that the tiles' 58% utilization gives.
 Positions are the lower left corners of the placed tiles in run r23.
@@ -1563,19 +1537,29 @@ The sustained workload runs 64 groups of eight rays, where group *g* holds
 entry *g* of every lane. The eight rays of a group share their origin,
 inverse direction, t_max (1000.0) and root (node 0), so they follow one
 node path through the BVH. The intersection unit answers them identically
-after a fixed 12 cycles, which keeps them together, and it ends a ray at
-24 of every 256 leaves. The groups are independent. Each group starts on a
-sphere of radius 60 and aims at a random point within ±28 of the centre,
-and it is dispatched again once all eight of its rays are done. This
-coherence is what lets the gatherer form full packets, and the figure
-depends on it. Leaves of a group leave one per cycle and their updates come
-back spread over about eight cycles, which the gatherer's wait of 8 cycles
-covers.
+after a fixed 12 cycles, which keeps them together, and it ends a ray at 24
+of every 256 leaves, chosen by a hash of the ray's tag and the leaf. An
+update without the end flag returns the first t_max moved up or down by a
+hashed step of less than 2^18 units in the last place (so between 984 and
+1016), which never cuts a ray's traversal short. The groups are
+independent. Each group starts on a sphere of radius 60 and aims at a
+random point within ±28 of the centre, and it is dispatched again once all
+eight of its rays are done. This coherence is what lets the gatherer form
+full packets, and the figure depends on it. Leaves of a group leave one per
+cycle and their updates come back spread over about eight cycles, which the
+gatherer's wait of 8 cycles covers.
 
-The scene has 768 boxes in a 60-unit cube. Its BVH has 169 nodes, with
-eight children at the root and four at each level below, all below index
-256, so no two nodes share a cache set. A ray visits about 15 nodes and
-reaches about 1.7 leaves.
+The scene has 768 boxes in a 60-unit cube. Each box has its centre uniform
+within ±30 and its half-size uniform from 0.5 to 1.5 units, drawn apart for
+each axis. The BVH is built from the top. A node's boxes are halved at the
+median of their centres along the longest axis of their bounds, and the
+halves again, until there are eight groups at the root and four at each
+inner node below. The nodes of the fourth level hold the boxes themselves
+as leaves, six each. In every node the order field of an octant lists the
+children front to back along that octant's diagonal, by the sum of the
+child's centre coordinates with the octant's signs, and empty children
+last. The BVH has 169 nodes, all below index 256, so no two nodes share a
+cache set. A ray visits about 15 nodes and reaches about 1.7 leaves.
 
 The figure ray_node_tests_per_cycle is the increase of the TESTS counter
 divided by the increase of the CYCLES counter over the steady state, both
@@ -1596,16 +1580,11 @@ than 1%. A stalled phase with ``leaf_ready`` low follows, from 12807 ns to
      - Run
    * - ray_node_tests_per_cycle
      - 3.6
-     - 3.241
-     - r05
+     - 3.365
+     - r23
 
-The figure stands open below its goal. Two changes lifted it from 2.074.
-Rays resume in the order their writes completed, so every lane resumes a
-group's rays in the same order (see Ray states). The gatherer decides in
-every step and restarts the head wait for each new head, so a partial
-packet of young rays waits for the rest of its group, and a packet that
-must wait costs one step (see Gatherer). What limits the figure now is
-still under study.
+The figure stands open below its goal. Leaf bursts stall the unit, and
+only the heads of the ready queues can lead a packet.
 
 
 Verification

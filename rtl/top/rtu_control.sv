@@ -69,8 +69,8 @@ module rtu_control (
     .reset_out_n(rst_hclk_n)
   );
 
-  // The tiles get a synchronizer of their own, so that they are in reset from the moment rst_n is
-  // asserted, as the top's logic is, and never see a packet read before their reset has acted
+  // The tiles take the compute reset from a synchronizer of their own and register it once more, so they
+  // enter and leave reset one clk edge after the top's logic
   rtu_reset_sync u_tile_reset (
     .clk(clk),
     .reset_in_n(rst_n),
