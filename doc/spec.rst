@@ -1488,9 +1488,12 @@ tiles give the band 30 um more and the top's core 73% (run r16).
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen as run r23 was built from it (commit f594d35, unchanged
-since). From now on an RTL change needs a reason from a report, a review or
-a failing test, and its commit message and run record give that reason.
+The RTL is frozen as run r23 was built from it (commit f594d35). An RTL
+change needs a reason from a report, a review or a failing test, and its
+commit message and run record give that reason. Since the freeze the RTL
+has changed only in its simulation checks, which hold from a compute reset
+on after the shift mode (commit 0e2aa01). Synthesis of it gives netlists
+identical to r23's at both levels, so layout r23 stands (run r27).
 Three targets were still missed at the freeze, each after three different
 attempts, and they stay in the pending list with their best figures (run
 r24 record):
@@ -1646,18 +1649,15 @@ flips between hit and miss, with every exponent range, the special values,
 stalls of every pattern, t_max updates at their earliest legal spacing and
 resets in mid-traffic, and check every frame against the model.
 
-The mutants check of the CI run of commit 4491ca1 passed at both levels
-with four surviving mutants. For each, the reasoning below, read from the
-RTL and not proved by a tool, finds no input that changes an output in a
-way that this specification fixes, so no better test was written:
+The mutants check of run r27 passed at both levels with three surviving
+mutants. For each, the reasoning below, read from the RTL and not proved by
+a tool, finds no input that changes an output in a way that this
+specification fixes, so no better test was written:
 
 - Tile, mutant 1: bit 6 of an offset's scaled exponent held at 1 in the
   comparison that limits where the tail of X/256 starts. It moves the tail
   start only for scaled exponents of 1 to 15, and the tail terms are read
   only in the large range, above 15, so no frame changes.
-- Tile, mutant 97: a tester stage's clock gate enabled in every cycle
-  without stall, also outside its packet's span. The stage then reloads
-  in steps whose results no frame reads, which changes power, not function.
 - Top, mutant 7: bit 2 of lane 7's resume depth cleared when its
   candidate is taken. The register is read again only by a root operation
   before the next candidate loads it, and a root takes depth 1 and reads no
