@@ -182,6 +182,5 @@ tile flops that capture them (R9, R10). The top's IR check in the whole sign-off
 own full-load power and passes with 1.68% on VDD and 1.50% on VSS (S5). S6 is open. Every port meets its budget
 counted from the mean clock arrival, but the SM must lead the unit's clock by 540.1 ps at SS against the 270 ps
 planned, since the routed tile's insertion delay is 238.6 ps against 150 ps, and three attempts on it missed (runs
-r10, r25 and r26, described in the run r24 record). For R11 the
-placed cell count, 512,725 against about 216,000 (runs r17 and r23), stands in the pending list, and the floorplan
-check holds the tile's utilization in CI.
+r10, r25 and r26, described in the run r24 record). For R11 the placed cell count, 512,725 against about 216,000
+(runs r17 and r23), stands in the pending list, and the floorplan check holds the tile's utilization in CI.

@@ -589,14 +589,15 @@ first one after the synchronized compute reset has risen (the third edge
 after ``rst_n`` rises), at which it becomes 1. The fabric side holds copies
 refreshed continuously through a handshake. A read returns counts that were
 current at most 8 ``hclk`` plus 9 ``clk`` cycles (28.0 ns at the nominal
-clocks) before the ``hclk`` edge that ends the read's address phase. An
-event is counted at most three ``clk`` edges after it takes place, and a
-round of the handshake takes up to 6 ``hclk`` plus 6 ``clk`` cycles, with 3
-more ``hclk`` cycles for the data to arrive. STATUS[0] and STATUS[2] are
-copies as old as the counters. Two counters read one after the other may
-come from different copies. The copies read 0 while STATUS[4] is 1. A fill is outstanding from its L1
-request until the
-packet that missed has read the node, and STATUS[2] shows it.
+clocks) before the ``hclk`` edge that ends the read's address phase. That
+bound adds the three ``clk`` edges in which an event reaches its counter to
+a handshake round of up to 6 ``hclk`` plus 6 ``clk`` cycles and the 3
+``hclk`` cycles in which a copy arrives, less the ``hclk`` cycle of the
+read. STATUS[0] and STATUS[2] are copies as old as the counters. Two
+counters read one after the other may come from different copies. The
+copies read 0 while STATUS[4] is 1. A fill is outstanding from its L1
+request until the packet that missed has read the node, and STATUS[2] shows
+it.
 
 
 Clock-domain crossings
