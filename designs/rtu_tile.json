@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/rtu_pkg.sv",
     "rtl/common/rtu_clock_gate.sv",
+    "rtl/common/rtu_reset_acted.sv",
     "rtl/common/rtu_sram_ray.sv",
     "rtl/tile/*.sv"
   ],

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/rtu_pkg.sv",
     "rtl/common/rtu_clock_gate.sv",
+    "rtl/common/rtu_reset_acted.sv",
     "rtl/common/rtu_sync.sv",
     "rtl/common/rtu_reset_sync.sv",
     "rtl/common/rtu_sram_node.sv",

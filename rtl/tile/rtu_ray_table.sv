@@ -137,19 +137,16 @@ module rtu_ray_table
   int unsigned row_age;
   int unsigned update_age;
 
-  // The checks below start once reset has acted, and stop in the shift mode until it acts again: from a random start
-  // the registered reset_n can read high at the first edges, before the top's reset has reached it, while the rest of
-  // the tile still holds random values, and the shift mode leaves the state arbitrary. The flag feeds only the
-  // checks, so synthesis removes it.
-  bit reset_acted = 1'b0;
+  // The checks below start once reset has acted: from a random start the registered reset_n can read high at the
+  // first edges, before the top's reset has reached it, while the rest of the tile still holds random values
+  logic reset_acted;
 
-  always_ff @(posedge clk) begin
-    if (scan_en) begin
-      reset_acted <= 1'b0;
-    end else if (!reset_n) begin
-      reset_acted <= 1'b1;
-    end
-  end
+  rtu_reset_acted u_reset_acted (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .acted(reset_acted)
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n || write_go) begin

@@ -446,17 +446,15 @@ module rtu_lane
     end
   end
 
-  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
-  // only the checks, so synthesis removes it.
-  bit reset_acted = 1'b0;
+  // Checks from a compute reset on
+  logic reset_acted;
 
-  always_ff @(posedge clk) begin
-    if (scan_en) begin
-      reset_acted <= 1'b0;
-    end else if (!rst_n) begin
-      reset_acted <= 1'b1;
-    end
-  end
+  rtu_reset_acted u_reset_acted (
+    .clk(clk),
+    .reset_n(rst_n),
+    .scan_en(scan_en),
+    .acted(reset_acted)
+  );
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) credits <= CREDIT_BITS'(QUEUE_PLACES));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) 7'(credits) == traversing_rays);

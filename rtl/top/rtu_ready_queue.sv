@@ -185,17 +185,15 @@ module rtu_ready_queue
   assign head_age = shift[0] ? 5'd1 : head_timer;
   assign full = valid_q[PLACES-1];
 
-  // The checks hold from a compute reset on, because the shift mode leaves the state arbitrary. The flag feeds
-  // only the checks, so synthesis removes it.
-  bit reset_acted = 1'b0;
+  // Checks from a compute reset on
+  logic reset_acted;
 
-  always_ff @(posedge clk) begin
-    if (scan_en) begin
-      reset_acted <= 1'b0;
-    end else if (!rst_n) begin
-      reset_acted <= 1'b1;
-    end
-  end
+  rtu_reset_acted u_reset_acted (
+    .clk(clk),
+    .reset_n(rst_n),
+    .scan_en(scan_en),
+    .acted(reset_acted)
+  );
 
   // A decision never sees a queue with a removal still pending
   assert property (@(posedge clk) disable iff (!rst_n || !reset_acted) removal_pending |-> !decision_step);
