@@ -6,7 +6,8 @@ interface allows it at any time with both resets to follow. The RTL's assertions
 concurrent assertion was disabled by ``rst_n`` alone, each immediate one qualified by ``rst_n``. A bench phase
 that enters the shift mode in mid-traffic therefore stopped the simulation on the second shift edge. Commit
 0e2aa01 gives every module that checks the functional state a ``reset_acted`` flag, cleared by ``scan_en`` and set
-by the next compute reset, and qualifies every check by it. Commit e8d9f58 adds the phase to the bench run
+by the next compute reset, and qualifies every check by it; commit c1a78ae moves the flag into one module,
+``rtu_reset_acted``, that each of them instantiates. Commit e8d9f58 adds the phase to the bench run
 ``reset_traffic``. The flags feed only the checks, so the question for the layout was whether synthesis still
 gives r23's netlists.
 
@@ -38,28 +39,30 @@ that its whole sign-off run r23t judged (c663eff4...), the top routes with 0 rou
 and the target checks read 512,725 placed cells (8 x 41,938 + 177,221), SLVT shares of 16.52% at the top and
 6.18% in the macro, channels of 9.99 um and a tile insertion delay of 238.6 ps, all as in r23.
 
-``make views`` at commit bd22625 then ran synthesis again at both levels, since the RTL changed, and nothing else:
-the content stamps of every layout stage stayed the same, because both netlists came out byte-identical to r23's.
-A separate synthesis of the changed RTL compared with ``cmp`` gave the same result at both levels.
+``make views`` at commits bd22625 and c1a78ae then ran synthesis again at both levels, since the RTL changed, and
+nothing else: the content stamps of every layout stage stayed the same, because both netlists came out
+byte-identical to r23's. A separate synthesis of each changed RTL compared with ``cmp`` gave the same result at
+both levels.
 
 Equivalence of the routed tile's netlist (``11_final.v``, scan outputs removed as in CI's equivalence step) with
 the changed RTL, by the equivalence checker with ``scan_en`` held at 0: EQUIVALENT, a full proof, with the
 170,366 filler, tap and decap cells dropped. The stitched netlist of the same tile (CI's step) is also
 EQUIVALENT.
 
-Sign-off groups on the rebuilt layout at commit bd22625 (``runs/signoff/rtu_r27.txt``):
+Sign-off groups on the rebuilt layout at commit c1a78ae (``runs/signoff/rtu_r27.txt``; the same groups at bd22625,
+before the flag became one module, gave the same verdicts, survivors and percentages):
 
 ========== ======================================================= =====================================================
 Group      rtu_top                                                 rtu_tile
 ========== ======================================================= =====================================================
 design     pass, 14 of 14                                          pass, 14 of 14
 bench      pass, 16 of 16                                          pass, 15 of 15 (through the top's bench and its own)
-coverage   lines 99.8% (1,327 of 1,330), branches 99.8% (525 of    lines and branches 100%
-           526)
+coverage   lines 99.8% (1,249 of 1,252), branches 99.8% (486 of    lines and branches 100%
+           487)
 mutants    28 of 30, 20 of 20 (survivors 7 and 16, as before)      29 of 30, 20 of 20 (survivor 1, as before; control
                                                                    mutant 97 set aside by the command's rule and
                                                                    redrawn)
-rtl        pass, 6 of 6                                            pass, 7 of 7; 433 of 16,647 compare points rest on
+rtl        pass, 6 of 6                                            pass, 7 of 7; 431 of 16,647 compare points rest on
                                                                    20,000 random cycles, as the command reports
 equiv      pass, 6 of 6                                            pass, 6 of 6
 gatesim    pass, 24 of 24                                          pass, 24 of 24
