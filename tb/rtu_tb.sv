@@ -822,7 +822,12 @@ module rtu_tb;
     logic [31:0] cycles_end;
     logic [31:0] stalls_start;
     logic [31:0] stalls_end;
+    logic [31:0] tests_next;
+    logic [31:0] cycles_next;
+    int windows;
     real rate;
+    windows = 1;
+    void'($value$plusargs("windows=%d", windows));
     load_workload();
     start();
     answer_delay_min = 12;
@@ -848,6 +853,26 @@ module rtu_tb;
     rate = real'(tests_end - tests_start) / real'(cycles_end - cycles_start);
     $display("FIGURE ray_node_tests_per_cycle %0.3f", rate);
     $display("steady window: %0d tests in %0d cycles", tests_end - tests_start, cycles_end - cycles_start);
+
+    // A sustained run (+windows=N) reads the counters N - 1 more times, 12,500 cycles apart, and gives
+    // the rate of each window; the first window is the steady window above
+    $display("window 1 of %0d: %0d tests in %0d cycles, %0.3f per cycle", windows, tests_end - tests_start,
+             cycles_end - cycles_start, rate);
+    for (int window = 2; window <= windows; window++) begin
+      if (window == windows) begin
+        $display("FIGURE last_start_ns %0d", $time);
+      end
+      clocks(12500);
+      read_rate(tests_next, cycles_next);
+      $display("window %0d of %0d: %0d tests in %0d cycles, %0.3f per cycle", window, windows,
+               tests_next - tests_end, cycles_next - cycles_end,
+               real'(tests_next - tests_end) / real'(cycles_next - cycles_end));
+      if (window == windows) begin
+        $display("FIGURE last_end_ns %0d", $time);
+      end
+      tests_end = tests_next;
+      cycles_end = cycles_next;
+    end
 
     // Stalled with packets held: the intersection unit takes no leaves
     reg_read(REG_STALLS, stalls_start);
