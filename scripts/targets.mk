@@ -13,11 +13,11 @@ TILE_FINAL_DEF = $(call signoff_def,rtu_tile)
 TOP_FINAL_DEF = $(call signoff_def,rtu_top)
 
 .PHONY: targets targets-reject target-channels target-slvt target-cells target-utilization target-step-bound \
-  target-stalled-power target-insertion final-floorplan
+  target-stalled-power target-insertion target-throughput final-floorplan
 
 targets:
 	@failed=""; \
-	for check in channels slvt cells insertion utilization step-bound stalled-power; do \
+	for check in channels slvt cells insertion utilization step-bound throughput stalled-power; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory target-$$check || failed="$$failed $$check"; \
 	done; \
@@ -67,6 +67,31 @@ target-step-bound:
 	    +test=$$run +period_ns=0.888889 && python3 scripts/check_step_bound.py $(TARGETS)/step/$$run.log || exit 1; \
 	done
 
+# The sustained workload: the bench's workload run on THROUGHPUT_SEEDS seeds, each for THROUGHPUT_WINDOWS windows
+# of 12,500 cycles (long enough to show the low state), with the rate monitor beside the bench, THROUGHPUT_JOBS
+# runs at a time. The figure is the rate over all windows of all seeds.
+THROUGHPUT := $(TARGETS)/throughput
+THROUGHPUT_SEEDS ?= 42
+THROUGHPUT_WINDOWS ?= 48
+THROUGHPUT_JOBS ?= $(THREADS)
+THROUGHPUT_WATCHDOG_NS = $(shell echo $$(( ($(THROUGHPUT_WINDOWS) + 4) * 12000 )))
+RATE_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*.sv tb/cells/*.v)) $(BENCH_FILES) \
+  tb/rtu_rate_monitor.sv
+
+target-throughput:
+	@rm -rf $(THROUGHPUT)
+	@mkdir -p $(THROUGHPUT)
+	@printf '%s\n' $(RATE_FILES) > $(THROUGHPUT)/files.f
+	@echo "workload on seeds 1 to $(THROUGHPUT_SEEDS), $(THROUGHPUT_WINDOWS) windows each, $(THROUGHPUT_JOBS) at a time"
+	@seq 1 $(THROUGHPUT_SEEDS) | xargs -P $(THROUGHPUT_JOBS) -I SEED sh -c \
+	  'mkdir -p $(THROUGHPUT)/seed_SEED && tools/simulate_monitor.sh $(THROUGHPUT)/seed_SEED/run.log \
+	  $(THROUGHPUT)/files.f rtu_rate_monitor +test=workload +windows=$(THROUGHPUT_WINDOWS) +seed=SEED \
+	  +watchdog_ns=$(THROUGHPUT_WATCHDOG_NS) +period_ns=0.888889 > /dev/null || { echo "seed SEED failed"; exit 1; }'; \
+	  runs=$$?; \
+	  python3 scripts/check_throughput.py --windows $(THROUGHPUT_WINDOWS) $(THROUGHPUT)/seed_*/run.log; \
+	  check=$$?; \
+	  test $$runs = 0 && test $$check = 0
+
 # Standard-cell power of the stalled window against the steady one, from sign-off's power check of each level
 # and window on the final layouts. A run that fails leaves a report that the comparison rejects.
 POWER := $(TARGETS)/power
@@ -101,6 +126,10 @@ targets-reject:
 	$(call rejects,python3 scripts/check_targets.py insertion $(CASES)/tile_insertion_slow.txt,\
 	  tile insertion delay is 238.6 ps)
 	$(call rejects,python3 scripts/check_step_bound.py $(CASES)/step_bound_slow.log,took 19 cycles)
+	$(call rejects,python3 scripts/check_throughput.py --windows 3 $(CASES)/throughput_low_seed1.log \
+	  $(CASES)/throughput_low_seed2.log,the sustained figure 2.437 is below the goal 3.6)
+	$(call rejects,python3 scripts/check_throughput.py --windows 3 $(CASES)/throughput_missing_window.log,\
+	  has no window 2)
 	$(call rejects,python3 scripts/check_stalled_power.py --tile $(CASES)/power_stall_high_steady.json \
 	  $(CASES)/power_stall_high_stall.json --top $(CASES)/power_stall_high_steady.json $(CASES)/power_stall_high_stall.json,\
 	  stalled standard-cell power is 20.0% of full load)

@@ -64,6 +64,26 @@ def main():
     (HERE / "step_bound_slow.log").write_text(
         "# " + STAMP + "\nrun workload, seed 1\nBENCH PASS\n" + "".join("FIGURE %s %d\n" % item for item in figures))
 
+    # Sustained workload runs of two seeds in three windows, one of which falls into the low state in its second
+    # window: the sustained figure is 2.437, below the goal of 3.6. A third run lacks its second window.
+    for name, seed, rates in (("throughput_low_seed1.log", 1, (3.1, 3.2, 3.0)),
+                              ("throughput_low_seed2.log", 2, (3.0, 1.2, 1.125)),
+                              ("throughput_missing_window.log", 3, (3.1, None, 3.0))):
+        lines = ["# " + STAMP, "run workload, seed %d" % seed]
+        for index, rate in enumerate(rates, 1):
+            if rate is None:
+                continue
+            tests = round(rate * 12500)
+            queued = " 12.7" * 8 if rate > 2 else " 9.9" * 7 + " 17.7"
+            idle = " 0.5" * 8 if rate > 2 else " 51.0" * 7 + " 0.1"
+            lines += ["monitor window %d: 5000 packets, 7.70 rays each, 4500 full, 6200 decision steps, "
+                      "950 stalled cycles" % index,
+                      "monitor window %d: mean queued rays by lane%s" % (index, queued),
+                      "monitor window %d: mean idle slots by lane%s" % (index, idle),
+                      "window %d of 3: %d tests in 12500 cycles, %.3f per cycle" % (index, tests, tests / 12500)]
+        lines.append("BENCH PASS")
+        (HERE / name).write_text("\n".join(lines) + "\n")
+
     # Power reports of the two windows in which the stalled standard-cell power is 20% of full load
     for window, total, macro in (("steady", 41.5, 1.5), ("stall", 9.5, 1.5)):
         report = {"written_by": STAMP, "name": "rtu_tile", "verdict": "PARTIAL",
