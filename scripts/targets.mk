@@ -92,19 +92,34 @@ target-throughput:
 	  check=$$?; \
 	  test $$runs = 0 && test $$check = 0
 
-# Standard-cell power of the stalled window against the steady one, from sign-off's power check of each level
-# and window on the final layouts. A run that fails leaves a report that the comparison rejects.
+# Standard-cell power of the stalled window against full load, from sign-off's power check of each level and window
+# on the final layouts, in each state of the workload: the high state is the default run's steady window, the low
+# state the last window of a run that falls into it early (seed 9 of sign-off's simulator, whose third window is
+# low). A run that fails leaves a report that the comparison rejects.
 POWER := $(TARGETS)/power
 POWER_THREADS ?= 2
+LOW_STATE_RUN = test=workload +windows=3 +seed=9
 
 target-stalled-power:
 	@for level in rtu_tile rtu_top; do for window in steady stall; do \
 	  echo "== power of $$level, window $$window"; \
 	  signoff run signoff/$$level.toml --only power -D window=$$window -j $(POWER_THREADS) \
 	    --out $(POWER)/$$level-$$window | tail -3; \
+	done; for window in last stall; do \
+	  echo "== power of $$level, window $$window of $(LOW_STATE_RUN)"; \
+	  signoff run signoff/$$level.toml --only power -D window=$$window -D "workload=$(LOW_STATE_RUN)" \
+	    -j $(POWER_THREADS) --out $(POWER)/$$level-low-$$window | tail -3; \
 	done; done
+	@echo "== high state: full load in the steady window"; \
 	python3 scripts/check_stalled_power.py --tile $(POWER)/rtu_tile-steady/report.json $(POWER)/rtu_tile-stall/report.json \
-	  --top $(POWER)/rtu_top-steady/report.json $(POWER)/rtu_top-stall/report.json
+	  --top $(POWER)/rtu_top-steady/report.json $(POWER)/rtu_top-stall/report.json; \
+	high=$$?; \
+	echo "== low state: full load in the last window of $(LOW_STATE_RUN)"; \
+	python3 scripts/check_stalled_power.py --tile $(POWER)/rtu_tile-low-last/report.json \
+	  $(POWER)/rtu_tile-low-stall/report.json --top $(POWER)/rtu_top-low-last/report.json \
+	  $(POWER)/rtu_top-low-stall/report.json; \
+	low=$$?; \
+	test $$high = 0 && test $$low = 0
 
 # Every check must reject its bad input for the expected reason
 CASES := tests/cases

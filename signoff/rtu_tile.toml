@@ -61,8 +61,10 @@ plusargs = ["+test=arith +seed=1", "+test=arith +seed=2", "+test=ranges +seed=6"
 # Full load is the workload's steady window; -D window=stall gives the stalled window with packets held
 [vars]
 window = "steady"
+workload = "test=workload"
 
 [power]
+workload = "${workload}"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 

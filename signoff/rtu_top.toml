@@ -8,6 +8,7 @@ patience = 3
 [vars]
 tile_views = "build/rtu_tile/handoff"
 window = "steady"
+workload = "test=workload"
 
 [files]
 synth = "build/rtu_top/synth.v"
@@ -60,6 +61,7 @@ reason = "each writer acts only on rays in its own source states and a ray holds
 
 # Full load is the workload's steady window; -D window=stall gives the stalled window with packets held
 [power]
+workload = "${workload}"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 
