@@ -26,7 +26,8 @@ testbench are named by their ``+test`` argument.
      - The gatherer matches the leader's node against every queued ray of
        every lane and may hold a partial packet for 8 cycles while fuller
        packets issue. The specification states the workload's coherence.
-     - ``+test=workload`` (throughput figure), ``+test=packets``
+     - ``+test=workload`` (throughput figure), ``+test=packets``,
+       ``make target-throughput`` (sustained figure)
    * - R2
      - high
      - Setting CHILD_TESTERS by cell count can choose 3 or 2 testers,
@@ -176,7 +177,10 @@ testbench are named by their ``+test`` argument.
 Status of the coverage
 ======================
 
-Every testbench run named above passes. Flat timing across both levels passes at SS and FF in both modes on the
+Every testbench run named above passes. For R1 the sustained run of the workload (run r28) shows a weakness of
+the 8-cycle wait: a lane whose rays trail their groups stays behind them, and the rate falls to about 1.1 tests per
+cycle, which 31 of 42 seeds reached within 600,000 cycles; it stands in the pending list (specification, section
+Workload and throughput). Flat timing across both levels passes at SS and FF in both modes on the
 routed layouts of run r23, with 37.6 ps (SS) and 29.1 ps (FF) of skew between the beat and stall registers and the
 tile flops that capture them (R9, R10). The top's IR check in the whole sign-off run on r23 counts each tile at its
 own full-load power and passes with 1.68% on VDD and 1.50% on VSS (S5). S6 is open. Every port meets its budget

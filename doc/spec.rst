@@ -592,8 +592,9 @@ place, and a resume is a pop. Each lane has a resume FIFO of 64 places. A
 ray is pushed into it when its write completes and it enters WAIT_RESUME,
 and the FIFO's head is popped into the lane's registered resume candidate
 whenever the candidate is empty. Rays thus resume in the order in which
-their writes completed. Every lane sees the writes of a group of rays in
-the same order, so the lanes resume a group's rays in the same order too.
+their writes completed. The lanes' orders need not agree: a lane whose rays
+trail their groups resumes them later than the other lanes do (section
+Workload and throughput, the low state).
 The candidate enters the lane logic's stage 1 only in a cycle with no frame
 and no root, with ``stall`` and the stall request both low, with the lane's
 leaf claims below their mark (see Buffers and skid) and with fewer than
@@ -1400,7 +1401,9 @@ Standard-cell power while stalled with packets held is at most 15% of full
 load on the sustained workload. During a stall every tile's pipeline and
 the top's packet path are clock-gated, so what remains is leakage, the
 clock tree up to the gates and the lane logic that runs outside the stall.
-It is 9.6% in run r17 and 9.5% in runs r22 and r23.
+It is 9.5% against the full load of the workload's high state and 19.0%
+against that of its low state (run r28; section Stalled standard-cell
+power).
 
 Cell count and outline
 ----------------------
@@ -1502,8 +1505,10 @@ r24 record):
   reduction in run r01, and clock gates in place of load multiplexers in
   r24), because its registers hold state that the architecture fixes and
   the 28 macros are all in use
-- the workload throughput, 3.365 against 3.6 (runs r04, r05 and r11),
-  because leaf bursts stall the unit and only queue heads can lead a packet
+- the workload throughput (runs r04, r05 and r11): 3.365 against 3.6 in
+  sign-off's one window, and 2.331 on a sustained run, in which most seeds
+  fall into a low state of 1.1 (run r28; section Workload and throughput
+  gives the cause in each state)
 - review finding S6, the clock lead that the SM must give the unit, 540.1 ps
   at SS against the 270 ps planned (runs r10, r25 and r26), because the
   tile's insertion delay is 238.6 ps against 150 ps and the L1 port
@@ -1565,30 +1570,79 @@ last. The BVH has 169 nodes, all below index 256, so no two nodes share a
 cache set. A ray visits about 15 nodes and reaches about 1.7 leaves.
 
 The figure ray_node_tests_per_cycle is the increase of the TESTS counter
-divided by the increase of the CYCLES counter over the steady state, both
-read over the AHB. Each ray in a hit packet is one ray-node test, so a full
-packet every two cycles gives 4.0. The steady window runs from 1409 ns to
-12534 ns, about 12,500 cycles, so the age of the counter copies (interface
+divided by the increase of the CYCLES counter over a window, both read over
+the AHB. Each ray in a hit packet is one ray-node test, so a full packet
+every two cycles gives 4.0. The workload run of the sign-off bench measures
+one window, from 1409 ns to 12534 ns, about 12,500 cycles after 1,500
+cycles that warm the cache, so the age of the counter copies (interface
 specification, section Clock-domain crossings) moves the figure by less
 than 1%. A stalled phase with ``leaf_ready`` low follows, from 12807 ns to
-14139 ns.
+14139 ns. With ``+windows=N`` the run reads the counters N - 1 more times,
+12,500 cycles apart, and the stalled phase follows the last window.
+
+The rate does not hold over a sustained run: it has two states. Every run
+of r28 starts in the high state, at about 3.1 tests per cycle, and can
+fall into the low state, at about 1.1, after any number of windows. No run
+was seen to leave the low state, so on a long enough run the rate tends to
+the low state's. ``make target-throughput`` measures the sustained figure:
+the workload run on seeds 1 to 42 for 48 windows each (600,000 cycles) in
+the project's simulator, with the rate monitor (``tb/rtu_rate_monitor.sv``)
+beside the bench, and ``scripts/check_throughput.py`` counts a window below
+1.5 as the low state. Sign-off's simulator draws other random numbers for the
+same seed, and its seeds show the same two states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 52 12 18 18
 
    * - Figure
      - Goal
      - Measured
      - Run
-   * - ray_node_tests_per_cycle
+   * - ray_node_tests_per_cycle, sign-off's one window (seed 1)
      - 3.6
      - 3.365
      - r23
+   * - first window of each of the 42 seeds
+     - 3.6
+     - 2.665 to 3.353, mean 3.073
+     - r28
+   * - windows of the high state (1.5 or more)
+     - 3.6
+     - 3.098
+     - r28
+   * - windows of the low state (below 1.5)
+     - 3.6
+     - 1.105
+     - r28
+   * - sustained: all 48 windows of all 42 seeds
+     - 3.6
+     - 2.331
+     - r28
 
-The figure stands open below its goal. Leaf bursts stall the unit, and
-only the heads of the ready queues can lead a packet.
+By the end of their 48 windows 31 of the 42 seeds were in the low state,
+the first from its third window and the last from its 48th, and none left
+it. In sign-off's simulator, run on the same bench outside sign-off, seeds
+4 and 9 fall into it within 12 windows and seed 1 does not (run r28).
 
+The figure stands open below its goal, limited differently in each state
+(rate monitor, last window of the seeds in each state, run r28):
+
+- In the high state the packets are full (4,751 of 5,164 in a window, 7.67
+  rays each) and every lane's queue holds about 12.8 rays. Leaf bursts
+  stall the unit for about 1,090 cycles of each 12,500, and only the heads
+  of the ready queues can lead a packet.
+- In the low state one lane's rays trail their groups: they reach each
+  node after the group's rays in the other lanes have left it. That lane's
+  queue holds 17.7 rays and all its slots are busy, while 50.5 of the 64
+  slots of each other lane are idle, waiting for the trailing lane's ray,
+  since a group is dispatched again only when all eight of its rays are
+  done. A packet that the trailing lane leads finds few rays of other
+  lanes on its node, and a partial packet issues only once its leader has
+  waited 8 cycles at the head of its queue, so the gatherer issues about
+  3,000 packets a window with 4.59 rays each (443 full). The unit is
+  stalled for only about 27 cycles a window, so leaf bursts do not limit
+  it there. Nothing draws the trailing lane back to its groups.
 
 Verification
 ============
@@ -1609,8 +1663,8 @@ against the model.
    * - Run
      - What it shows
    * - workload
-     - the sustained workload above, the throughput figure and the
-       activity for power
+     - the workload above in one window, sign-off's throughput figure and
+       the activity for power; with ``+windows=N`` the sustained run
    * - packets
      - rays of one group arriving one per cycle form full packets, and the
        leaf port takes from the lanes in the round-robin order
@@ -1686,8 +1740,9 @@ them on the current build, and fails if any target is missed or cannot be
 checked. ``make targets-reject`` shows every check rejecting a bad input
 written by ``tests/cases/gen_target_cases.py`` and takes a few seconds.
 ``make targets`` is not part of CI, because the step bound needs three
-simulations (about 40 s) and the power comparison four sign-off runs of
-20 to 30 minutes each.
+simulations (about 40 s), the sustained throughput 42 simulations of 2 to
+3 minutes each (about 15 minutes at eight at a time) and the power
+comparison eight sign-off runs of 12 to 23 minutes each.
 
 The DEF checks read the layout that each level's sign-off configuration
 judges (its ``def`` file). The table gives the figures on the placements
@@ -1722,10 +1777,15 @@ a964376.
      - at most 18 cycles
      - 15 cycles (RTL, three runs)
      -
+   * - sustained throughput
+     - at least 3.6 tests per cycle
+     - 2.331 (RTL, 42 seeds, r28), missed
+     -
    * - stalled standard-cell power
      - at most 15% of full load
      -
-     - tile 2.1%, top not measured
+     - 9.5% of the high state's, 19.0% of the low state's (r23 layout,
+       r28), missed
    * - tile insertion delay
      - at most 150 ps at SS
      -
@@ -1828,62 +1888,73 @@ are written while packets pass. On every run every hit packet took exactly
 The longest workload packet waited through the phase in which
 ``leaf_ready`` is held low on purpose.
 
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+``make target-throughput`` runs the workload on seeds 1 to 42 for 48
+windows each, with the rate monitor beside the bench, and holds the rate
+over all windows of all seeds to at least 3.6 (section Workload and
+throughput gives the figures and the two states). It fails on a run that
+did not pass, a missing window or monitor line, an unparsed line, a
+window whose rate does not match its counts and a seed given twice.
+``THROUGHPUT_SEEDS``, ``THROUGHPUT_WINDOWS`` and ``THROUGHPUT_JOBS`` set
+the seeds, the windows and the runs side by side.
+
 Stalled standard-cell power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Full load is the workload's steady window (FIGURE ``steady_start_ns`` to
-``steady_end_ns``) and the stalled case is its window with ``leaf_ready``
-held low and packets held (``stall_start_ns`` to ``stall_end_ns``). Each
-level's sign-off configuration takes the window from the variable
-``window`` (``steady`` by default), so that ``signoff run ... --only power
--D window=stall`` gives the stalled figures with the same netlist,
-parasitics and corner. Standard-cell power is the report's ``power_mw``
-less ``macro_power_mw``. The tile's figures come from copy 0 and count
-eight times, and the top's from its own report, whose macro power holds
-the SRAMs and the tiles. The stalled total must be at most 15% of the
-steady total.
+The stalled case is a workload run's window with ``leaf_ready`` held low
+and packets held (FIGURE ``stall_start_ns`` to ``stall_end_ns``), and full
+load is a window of the same run before it. The workload has two states
+(section Workload and throughput), so full load is taken in each: the
+high state is the default run's steady window (``steady_start_ns`` to
+``steady_end_ns``), and the low state the last window (``last_start_ns``
+to ``last_end_ns``) of the run ``+windows=3 +seed=9``, which falls into it
+in sign-off's simulator in its second window and gives 1.208 tests per
+cycle in its third. Each level's sign-off configuration takes the window
+from the variable ``window`` (``steady`` by default) and the run from the
+variable ``workload`` (``test=workload`` by default), so that ``signoff
+run ... --only power -D window=stall`` gives the stalled figures with the
+same netlist, parasitics and corner. Standard-cell power is the report's
+``power_mw`` less ``macro_power_mw``. The tile's figures come from copy 0
+and count eight times, and the top's from its own report, whose macro
+power holds the SRAMs and the tiles. ``make target-stalled-power`` makes
+the eight power runs and holds the stalled total to at most 15% of the
+full-load total in each state.
 
-So far only the tile has been measured, on a routed tile built from
-commit 1b9d59a with the scan-enable net names of commit 451610c (sign-off
-1.6d, power check alone, corner TT, runs ``power_tile_steady`` and
-``power_tile_stall``). All pins were annotated in both windows.
+On layout r23 at the typical corner (run r28), in mW of standard cells:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Tile, copy 0
-     - Total (mW)
-     - Macro (mW)
-     - Standard cells (mW)
-     - Window (ns)
-   * - steady, full load
-     - 25.206
-     - 4.739
-     - 20.467
-     - 11,125
-   * - stalled, packets held
-     - 5.084
-     - 4.658
-     - 0.426
-     - 1,332
+   * - State
+     - Tile, full load
+     - Tile, stalled
+     - Top, full load
+     - Top, stalled
+   * - high (steady window)
+     - 20.632
+     - 0.510
+     - 67.584
+     - 17.913
+   * - low (last window)
+     - 8.154
+     - 0.510
+     - 47.979
+     - 17.412
 
-The tile's standard cells draw 2.1% of their full-load power while
-stalled, because every pipeline stage is clock-gated and what remains is
-mostly leakage and the clock tree up to the gates (the report gives
-0.217 mW of leakage and 0.254 mW of clock power, macros included). The top's own standard cells are not measured yet. On the routed top of
-commit a964376 (runs ``power_top_steady`` and ``power_top_stall``) the
-power check stops when the timer reads the extracted parasitics, because
-the net ``_022420_`` (tile 7's ``frame_valid`` to its load buffer) has no
-connections in them::
-
-  [ERROR STA-1670] .../parasitics/TT.spef line 2775152, syntax error
-
-The top's cells are likely the larger part of the stalled figure, since
-the lane logic after the frame capture, the ports and the per-ray state
-run outside the stall, so the check stays open. The ray table's
-power is a Liberty and stated-power estimate (1.5 mW per macro), which
-is excluded here as macro power.
+Against the high state's full load the macro's stalled total is 21.991
+against 232.642 mW, 9.5%, and the target is met. Against the low state's
+it is 21.489 against 113.209 mW, 19.0%, and the target is missed: the
+stalled power is the same, and the full load is about halved because the
+unit issues fewer and emptier packets. In both, the tile's stalled figure is
+2.5% of its high-state full load, because every pipeline stage is
+clock-gated and what remains is mostly leakage and the clock tree up to
+the gates. The top's stalled cells draw about 17.9 mW: the lane logic
+after the frame capture, the ports and the per-ray state run outside the
+stall, besides leakage and the clock tree. The ray table's power is a Liberty and stated-power
+estimate (1.5 mW per macro), which is excluded here as macro power.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
