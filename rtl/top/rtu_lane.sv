@@ -156,10 +156,12 @@ module rtu_lane
   );
 
   // Next resume
-  // Waiting rays resume in the order their writes completed. Every lane sees the writes of a
-  // group of rays in the same order, so the group resumes together in all lanes. A round-robin
-  // choice over the 64 rays would split the group across lanes whenever the queue places are
-  // all taken and rays pile up waiting for them.
+  // Waiting rays resume in the order their writes completed. While the lanes keep pace, every
+  // lane sees the writes of a group of rays in the same order, so the group resumes together in
+  // all lanes; a lane whose rays trail their groups resumes them later than the other lanes
+  // (specification, section Workload and throughput). A round-robin choice over the 64 rays
+  // would split the group across lanes whenever the queue places are all taken and rays pile
+  // up waiting for them.
   logic       resume_found;
   logic [8:0] resume_head;
   logic [5:0] resume_next;
