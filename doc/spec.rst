@@ -1495,8 +1495,10 @@ The RTL is frozen as run r23 was built from it (commit f594d35). An RTL
 change needs a reason from a report, a review or a failing test, and its
 commit message and run record give that reason. Since the freeze the RTL
 has changed only in its simulation checks, which hold from a compute reset
-on after the shift mode (commits 0e2aa01 and c1a78ae). Synthesis of it gives netlists
-identical to r23's at both levels, so layout r23 stands (run r27).
+on after the shift mode (commits 0e2aa01 and c1a78ae), and in a comment on
+the resume order (commit bb0655d). Synthesis of it gives netlists
+identical to r23's at both levels, so layout r23 stands (runs r27 and
+r28).
 Three targets were still missed at the freeze, each after three different
 attempts, and they stay in the pending list with their best figures (run
 r24 record):

@@ -119,3 +119,10 @@ low state, last window   8.154        0.510        47.979       17.412       21.
 The high state's figures are r23's. Against the low state the target is missed: the stalled power is the same and
 the full load about half. It stands in the pending list as ``stalled_power``. Against the high state's full load
 alone it is met, at 9.5%.
+
+RTL comment
+-----------
+
+Commit bb0655d corrects the comment on the resume order in ``rtu_lane``, which said that a group resumes together
+in all lanes. Synthesis of the top from it gives r23's netlist byte for byte (SHA-256 d73a4f07...), and the tile's
+RTL is unchanged, so layout r23 stands for that commit.
