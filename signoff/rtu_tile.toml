@@ -58,7 +58,8 @@ top = "rtu_tile_tb"
 files = ["model/rtu_model_pkg.sv", "tb/rtu_tb_pkg.sv", "tb/rtu_tile_tb.sv"]
 plusargs = ["+test=arith +seed=1", "+test=arith +seed=2", "+test=ranges +seed=6", "+test=ranges +seed=7", "+test=ranges +seed=8", "+test=ranges +seed=9", "+test=stalls +seed=3", "+test=writes +seed=4", "+test=reset +seed=5"]
 
-# Full load is the workload's steady window; -D window=stall gives the stalled window with packets held
+# Full load is the workload's steady window; -D window=stall gives the stalled window with packets held, and
+# -D workload=... another run of the workload (make target-stalled-power takes the low state's full load so)
 [vars]
 window = "steady"
 workload = "test=workload"

@@ -59,7 +59,8 @@ module = "rtu_ray_state"
 text = ["(writers & (writers - 6'd1)) != 6'd0"]
 reason = "each writer acts only on rays in its own source states and a ray holds one state, so no input brings two writers onto one ray; the branch only feeds the assertion that checks this"
 
-# Full load is the workload's steady window; -D window=stall gives the stalled window with packets held
+# Full load is the workload's steady window; -D window=stall gives the stalled window with packets held, and
+# -D workload=... another run of the workload (make target-stalled-power takes the low state's full load so)
 [power]
 workload = "${workload}"
 from_ns = "${window}_start_ns"
