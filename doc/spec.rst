@@ -1580,7 +1580,11 @@ cycles that warm the cache, so the age of the counter copies (interface
 specification, section Clock-domain crossings) moves the figure by less
 than 1%. A stalled phase with ``leaf_ready`` low follows, from 12807 ns to
 14139 ns. With ``+windows=N`` the run reads the counters N - 1 more times,
-12,500 cycles apart, and the stalled phase follows the last window.
+12,500 cycles apart, and the stalled phase follows the last window. The
+sign-off bench keeps one window: sign-off asks that its runs take under
+40 seconds together, since its gate-level and mutant checks repeat them
+(they took 43 s in the whole run on r23), and a run of 48 windows takes
+minutes in its simulator.
 
 The rate does not hold over a sustained run: it has two states. Every run
 of r28 starts in the high state, at about 3.1 tests per cycle, and can
