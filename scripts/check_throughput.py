@@ -130,16 +130,13 @@ def main():
             continue
         last = [runs[seed][1][arguments.windows] for seed in seeds]
         count = len(last)
-        packets = sum(item["packets"][0] for item in last) / count
-        rays = sum(item["packets"][1] for item in last) / count
-        full = sum(item["packets"][2] for item in last) / count
-        steps = sum(item["packets"][3] for item in last) / count
-        stalls = sum(item["packets"][4] for item in last) / count
-        deepest = sum(max(item["queued"]) for item in last) / count
-        others = sum((sum(item["queued"]) - max(item["queued"])) / 7 for item in last) / count
-        deepest_idle = sum(item["idle"][item["queued"].index(max(item["queued"]))] for item in last) / count
-        other_idle = sum((sum(item["idle"]) - item["idle"][item["queued"].index(max(item["queued"]))]) / 7
-                         for item in last) / count
+        packets, rays, full, steps, stalls = (sum(column) / count
+                                              for column in zip(*(item["packets"] for item in last)))
+        fullest = [item["queued"].index(max(item["queued"])) for item in last]
+        deepest = sum(item["queued"][lane] for item, lane in zip(last, fullest)) / count
+        others = sum((sum(item["queued"]) - item["queued"][lane]) / 7 for item, lane in zip(last, fullest)) / count
+        deepest_idle = sum(item["idle"][lane] for item, lane in zip(last, fullest)) / count
+        other_idle = sum((sum(item["idle"]) - item["idle"][lane]) / 7 for item, lane in zip(last, fullest)) / count
         print("last window, mean of the seeds that %s (%d): %.0f packets of %.2f rays (%.0f full), %.0f decision steps, "
               "%.0f stalled cycles; the fullest lane's queue holds %.1f rays and %.1f of its slots are idle, the "
               "other lanes' %.1f and %.1f" % (label, count, packets, rays, full, steps, stalls, deepest, deepest_idle,

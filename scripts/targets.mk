@@ -55,8 +55,10 @@ final-floorplan:
 # fills during stall pulses and from a cold cache
 STEP_RUNS = workload stall_pulses cold_cache
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rtu_top.json'))['bench']['files']))")
-STEP_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*.sv tb/cells/*.v)) $(BENCH_FILES) \
-  tb/rtu_step_monitor.sv
+# The design, the macros' models and the bench, to which each monitor target adds its monitor
+MONITORED_BENCH_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*.sv tb/cells/*.v)) \
+  $(BENCH_FILES)
+STEP_FILES = $(MONITORED_BENCH_FILES) tb/rtu_step_monitor.sv
 
 target-step-bound:
 	@mkdir -p $(TARGETS)/step
@@ -75,8 +77,7 @@ THROUGHPUT_SEEDS ?= 42
 THROUGHPUT_WINDOWS ?= 48
 THROUGHPUT_JOBS ?= $(THREADS)
 THROUGHPUT_WATCHDOG_NS = $(shell echo $$(( ($(THROUGHPUT_WINDOWS) + 4) * 12000 )))
-RATE_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.sv rtl/top/*.sv macros/*.sv tb/cells/*.v)) $(BENCH_FILES) \
-  tb/rtu_rate_monitor.sv
+RATE_FILES = $(MONITORED_BENCH_FILES) tb/rtu_rate_monitor.sv
 
 target-throughput:
 	@rm -rf $(THROUGHPUT)
