@@ -480,8 +480,9 @@ the arithmetic bit for bit. The SM and the BVH builder follow these rules.
 - A negative t_max makes every child miss, and +inf is allowed. −0 and +0
   are equal.
 - Exponent bytes 0 and 255 are ordinary scales 2^-127 and 2^128.
-- A translated origin o − p that overflows FP32 becomes ±inf, and the ray
-  then misses every child of that node, as for an infinite ray origin.
+- A translated origin that overflows FP32 is widened as in step 2 of the
+  specification's Child test arithmetic, to [FLT_MAX, +inf] or
+  [−inf, −FLT_MAX], so a box that reaches past FLT_MAX can still be hit.
 
 
 Registers

@@ -409,7 +409,8 @@ Definition
    o'_a and H_a the next FP32 value above it (one ulp each way, as IEEE
    nextDown and nextUp, so stepping across a power of two toward zero uses
    the smaller ulp below it). Otherwise L_a = −2^-100 and H_a = +2^-100.
-   At ±FLT_MAX the outward neighbour is ±2^128.
+   The outward neighbour of ±FLT_MAX is ±inf, and an o'_a of ±inf (an
+   overflow in step 1) gets ±FLT_MAX inward and ±inf outward.
 
 3. Scaling into the node frame. Lq_a = L_a · 2^(127−e_a),
    Hq_a = H_a · 2^(127−e_a) and I_a = inv_a · 2^(e_a−127). These are exact.
@@ -435,7 +436,9 @@ Definition
    far_t = RU8(\|far_d\| · RU8(\|I_a\|)) and a negative sign gives
    far_t = −RD8(\|far_d\| · RD8(\|I_a\|)), and far_d = 0 gives 0. The
    product of two 8-bit significands is exact in 16 bits before it is
-   rounded.
+   rounded. An infinite Lq_a or Hq_a gives an infinite plane distance,
+   whose slab distance is ±inf with the sign of the product, or 0 where
+   inv_a is ±0.
 
 6. Comparison. entry = max(near_t_x, near_t_y, near_t_z, 0) and
    exit = min(far_t_x, far_t_y, far_t_z, t_max). The child is hit if and
@@ -450,11 +453,11 @@ for that axis. An inv_a of ±0 gives t = 0 for both distances of that axis.
 
 A NaN in the ray's origin, inverse direction or t_max, or in the node
 origin, and an infinite ray origin or node origin, make every child miss.
-There is no true hit to lose in these cases. A translated origin
-o_a − p_a that overflows FP32 becomes ±inf by the IEEE rounding of step 1,
-and the ray then misses every child of that node, as for an infinite ray
-origin. A negative t_max makes every child miss through the comparison. A
-t_max of +inf is ordinary.
+There is no true hit to lose in these cases. A translated origin that
+overflows FP32 is widened as in step 2, to [FLT_MAX, +inf] or
+[−inf, −FLT_MAX], so a box that reaches past FLT_MAX can still be hit. A
+negative t_max makes every child miss through the comparison. A t_max
+of +inf is ordinary.
 
 Why it is built this way
 ------------------------
